@@ -36,12 +36,15 @@ set_voltage_domain -name EAST -region EAST -power VDD_SW -ground VSS
 # ---------------------------------------------------------------------------
 # Top grid: rails, M5 straps, M8 and M9 mesh under the bumps
 # ---------------------------------------------------------------------------
+# Most of the drop at the south band was in the M9 mesh between bumps, so
+# M9 has a strap of each rail every 5 um. M8 keeps its 10 um pitch, since
+# each M8 strap brings a via stack through M6 and M7 at every M5 strap.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8}
@@ -52,7 +55,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # ---------------------------------------------------------------------------
 define_pdn_grid -name east -voltage_domains EAST -pins M9
 add_pdn_stripe -grid east -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid east -layer M9 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid east -layer M9 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid east -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------------------
@@ -85,9 +88,16 @@ define_pdn_grid -name clusters_east -macro \
 add_pdn_connect -grid clusters_east -layers {M7 M8}
 
 # ---------------------------------------------------------------------------
-# Image RAMs: M5 straps over their M4 supply pins
+# Image RAMs: M5 to M7 straps over their M4 supply pins
 # ---------------------------------------------------------------------------
+# With M5 straps alone, each RAM reached M8 through 16 single-cut via
+# stacks, and the drop at the RAMs was the quadrant's worst (3.0% at peak).
+# M6 and M7 straps over each RAM spread the current over many more cuts.
 define_pdn_grid -name rams -macro -cells fakeram7_256x32 -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid rams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.0 -offset 0.5
+add_pdn_stripe -grid rams -layer M5 -width 0.120 -spacing 0.072 -pitch 1.0 -offset 0.5
+add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid rams -layer M7 -width 0.544 -spacing 0.160 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid rams -layers {M4 M5}
-add_pdn_connect -grid rams -layers {M5 M8}
+add_pdn_connect -grid rams -layers {M5 M6}
+add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid rams -layers {M7 M8}

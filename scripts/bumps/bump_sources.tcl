@@ -6,7 +6,8 @@
 # with its grid) and BUMP_TOML (the file to write). Bumps sit on a 50 um
 # grid at (25 + 50 i, 25 + 50 j) um, supply and ground alternating like a
 # checkerboard. Over the VDD_SW region a supply bump is VDD_SW, elsewhere
-# VDD. Each bump feeds the nearest M9 strap of its net at the bump's y.
+# VDD. Each bump feeds every M9 strap of its net whose centre lies under
+# its 16 um pad, at the bump's y.
 
 read_db $::env(BUMP_ODB)
 set block [ord::get_db_block]
@@ -14,6 +15,7 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set region [lindex [[$block findRegion EAST] getBoundaries] 0]
 set pitch 50.0
+set pad_size 16.0
 
 # ---------------------------------------------------------------------------
 # M9 straps of each supply net
@@ -53,21 +55,12 @@ for {set i 0} {$i < $columns} {incr i} {
     } else {
       set net VDD
     }
-    set best ""
-    set distance 0
     foreach strap [dict get $straps $net] {
       lassign $strap x1 x2 y1 y2
-      if {$y < $y1 || $y > $y2} {
-        continue
-      }
       set centre [expr {($x1 + $x2) / 2}]
-      if {$best eq "" || abs($centre - $x) < $distance} {
-        set best $centre
-        set distance [expr {abs($centre - $x)}]
+      if {$y >= $y1 && $y <= $y2 && abs($centre - $x) <= $pad_size * $dbu / 2.0} {
+        dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {$centre / double($dbu)}] [expr {$y / double($dbu)}]]
       }
-    }
-    if {$best ne "" && $distance <= 25 * $dbu} {
-      dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {$best / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
 }

@@ -2,10 +2,12 @@
 
 `ir_maps.py` solves the static drop of the quadrant's VDD and VDD_SW grids
 with the power-grid analyzer of OpenROAD, adds the tile's own drop, and
-draws a map of each rail. The bumps are at a 50 um pitch, supply and
-ground alternating, and a supply bump over the region EAST carries VDD_SW.
-The script writes them to `quad/bumps.csv` from the die and the region of
-the database.
+draws a map of each rail. The bumps are at a 50 um pitch from half a
+pitch inside the die's lower left corner, supply and ground alternating,
+and a supply bump over the region EAST carries VDD_SW. This is the array
+of `scripts/bumps/bump_sources.tcl`, which writes the feed points of the
+sign-off configuration. The script writes the bumps to `quad/bumps.csv`
+from the die and the region of the database.
 
     python3 scripts/ir_maps/ir_maps.py
     python3 scripts/ir_maps/ir_maps.py --selftest
