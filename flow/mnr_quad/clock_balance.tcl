@@ -2,37 +2,28 @@
 # clock_balance.tcl   Pad the quadrant's clock branches to one arrival
 # ===========================================================================
 
-# Every clocked element of the quadrant must see its clock at one time T
-# (slow corner, late): top registers and RAMs at their clock pins, the
-# clusters at theirs, and the tiles at their own registers, which lie the
-# tile's insertion delay (from its view) behind the tile's pin. The tree
-# builder has built the register and clk_axi trees; here the RAMs join the
-# register tree, and each branch that arrives early gets a chain of
-# buffers ahead of it. Branches can only be delayed, so T is the latest
-# branch.
+# Every clocked element of the quadrant must see its clock at one time at
+# each corner: top registers and RAMs at their clock pins, the clusters at
+# theirs, and the tiles at their own registers, which lie the tile's
+# insertion delay (from its view of that corner) behind the tile's pin.
+# Branches can only be delayed, by a chain of buffers ahead of the branch
+# head. The spines carry more wire than the padded branches, and wire
+# delay does not shrink at the fast corner, so one pad count cannot meet
+# both corners exactly: each branch takes the count that leaves the
+# smaller of its two misses. Sourced after the tree is built (placement
+# parasitics, with the RAMs joining the register tree first) and again at
+# the end of the stage (global-route parasitics of a trial route).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 set ::pad_master [$db findMaster BUFx2_ASAP7_75t_R]
+# Delay of one pad buffer at the slow and fast corners
+set ::pad_delay {slow 30.0 fast 15.5}
 set ::pad_count 0
-
-# ---------------------------------------------------------------------------
-# RAMs onto the register tree
-# ---------------------------------------------------------------------------
-# Each RAM takes the nearest leaf net of the register tree.
-set leaf_nets {}
-foreach net [$block getNets] {
-  if {[string match "clknet_*$::regs_net_name" [$net getName]]} {
-    foreach iterm [$net getITerms] {
-      if {[string match SDF* [[[$iterm getInst] getMaster] getName]] || [string match DFF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend leaf_nets $net
-        break
-      }
-    }
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_pad_([0-9]+)$} [$inst getName] -> index] && $index >= $::pad_count} {
+    set ::pad_count [expr {$index + 1}]
   }
-}
-if {[llength $leaf_nets] == 0} {
-  utl::error FLW 940 "clock_balance: no leaf net of the register tree"
 }
 
 proc driver_of {net} {
@@ -44,20 +35,102 @@ proc driver_of {net} {
   return ""
 }
 
-foreach iterm $::ram_pins {
-  set box [[$iterm getInst] getBBox]
-  set best ""
-  set best_distance 0
-  foreach net $leaf_nets {
-    set driver_box [[driver_of $net] getBBox]
-    set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+# ---------------------------------------------------------------------------
+# RAMs onto the register tree
+# ---------------------------------------------------------------------------
+# Each RAM takes the nearest leaf net of the register tree.
+if {[info exists ::ram_pins] && [llength $::ram_pins] > 0} {
+  set leaf_nets {}
+  foreach net [$block getNets] {
+    if {[string match "clknet_*$::regs_net_name" [$net getName]]} {
+      foreach iterm [$net getITerms] {
+        if {[string match SDF* [[[$iterm getInst] getMaster] getName]] || [string match DFF* [[[$iterm getInst] getMaster] getName]]} {
+          lappend leaf_nets $net
+          break
+        }
+      }
     }
   }
-  $iterm connect $best
-  puts "clock_balance: [[$iterm getInst] getName] on [$best getName]"
+  if {[llength $leaf_nets] == 0} {
+    utl::error FLW 940 "clock_balance: no leaf net of the register tree"
+  }
+  foreach iterm $::ram_pins {
+    set box [[$iterm getInst] getBBox]
+    set best ""
+    set best_distance 0
+    foreach net $leaf_nets {
+      set driver_box [[driver_of $net] getBBox]
+      set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMin])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    puts "clock_balance: [[$iterm getInst] getName] on [$best getName]"
+  }
+  set ::ram_pins {}
+}
+
+# ---------------------------------------------------------------------------
+# Branches
+# ---------------------------------------------------------------------------
+# The branch heads: the register trees' root and leaf buffers, the clk_axi
+# gate and the leaf buffer of each macro pin. A register belongs to the
+# first head met walking back from its clock pin.
+set ::heads [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^clock_(south_root|regs_row[0-9]|regs_north|leaf_u_.*)$} $name]} {
+    dict set ::heads $name $inst
+  } elseif {[string match *u_axi_gate.u_cell $name]} {
+    dict set ::heads axi $inst
+    set ::axi_gate $inst
+  } elseif {[string match *u_east_gate.u_cell $name]} {
+    set ::east_gate $inst
+  }
+}
+if {[dict size $::heads] < 21} {
+  utl::error FLW 943 "clock_balance: [dict size $::heads] branch heads, expected at least 21"
+}
+
+proc head_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set name [$driver getName]
+    if {[dict exists $::heads $name]} {
+      return $name
+    }
+    if {[string match *u_axi_gate.u_cell $name]} {
+      return axi
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Insertion delay of the tile at each corner, the mean of its view's clock
+# tree paths
+foreach corner {slow fast} {
+  set view [open $::env(TILE_VIEWS)/mnr_tile_$corner.lib]
+  set text [read $view]
+  close $view
+  set tree_paths {}
+  foreach {match kind value} [regexp -all -inline {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text] {
+    lappend tree_paths $value
+  }
+  if {[llength $tree_paths] != 2} {
+    utl::error FLW 942 "clock_balance: no clock tree paths in the tile's $corner view"
+  }
+  dict set ::tile_insertion $corner [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}]
 }
 
 # ---------------------------------------------------------------------------
@@ -67,50 +140,96 @@ set ::clock_tree_built 1
 read_sdc $::env(MNR_SDC)
 set_propagated_clock [all_clocks]
 
-proc arrival {pin} {
+# Latest rising arrival at a clock pin, for each corner
+proc corner_arrivals {pin} {
   set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL"} {
-    utl::error FLW 941 "clock_balance: no clock arrival at [get_full_name $pin]"
-  }
-  return [sta::time_sta_ui [$path arrival]]
-}
-
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [arrival $pin]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-
-proc register_pins {clock_name} {
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+  set times [dict create]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> corner clock mark]} {
       continue
     }
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] > 0 && [get_name [lindex $clocks 0]] eq $clock_name} {
-      lappend pins $pin
+    set time [sta::time_sta_ui [$path arrival]]
+    if {![dict exists $times $corner] || $time > [dict get $times $corner]} {
+      dict set times $corner $time
     }
   }
-  return $pins
+  $paths finish
+  foreach corner {slow fast} {
+    if {![dict exists $times $corner]} {
+      utl::error FLW 941 "clock_balance: no $corner clock arrival at [get_full_name $pin]"
+    }
+  }
+  return $times
 }
 
-# Insertion delay of the tile, the mean of its view's clock tree paths
-set view [open $::env(TILE_VIEWS)/mnr_tile_slow.lib]
-set text [read $view]
-close $view
-set tree_paths {}
-foreach {match kind value} [regexp -all -inline {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text] {
-  lappend tree_paths $value
+# Mean arrival of each branch, {branch {slow ps fast ps}}, and the mean
+# over the top's own clk_core registers. With both corners loaded, the
+# timer gives clk_axi the slow corner's latency up to its gate at the fast
+# corner too, so a clk_axi register's time is taken from its gate onward
+# and added to clk_core's arrival at the gate.
+proc measure {parasitics} {
+  estimate_parasitics -$parasitics
+  sta::worst_slack_cmd max
+  set gate_name [$::axi_gate getName]
+  set gate_in [corner_arrivals [get_pins $gate_name/CLK]]
+  set gate_out [corner_arrivals [get_pins $gate_name/GCLK]]
+  set sums [dict create]
+  set counts [dict create]
+  set ::register_mean {slow 0.0 fast 0.0}
+  set registers 0
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set name [$inst getName]
+      if {![dict exists $::heads clock_leaf_$name]} {
+        continue
+      }
+      set branch clock_leaf_$name
+      set times [corner_arrivals $pin]
+      if {[string match u_tile_* $name]} {
+        foreach corner {slow fast} {
+          dict set times $corner [expr {[dict get $times $corner] + [dict get $::tile_insertion $corner]}]
+        }
+      }
+    } else {
+      set branch [head_of $iterm]
+      if {$branch eq ""} {
+        continue
+      }
+      set times [corner_arrivals $pin]
+      if {$branch eq "axi"} {
+        foreach corner {slow fast} {
+          dict set times $corner [expr {[dict get $times $corner] - [dict get $gate_out $corner] + [dict get $gate_in $corner]}]
+        }
+      } else {
+        incr registers
+        foreach corner {slow fast} {
+          dict set ::register_mean $corner [expr {[dict get $::register_mean $corner] + [dict get $times $corner]}]
+        }
+      }
+    }
+    foreach corner {slow fast} {
+      dict set sums $branch $corner [expr {([dict exists $sums $branch $corner] ? [dict get $sums $branch $corner] : 0.0) + [dict get $times $corner]}]
+    }
+    dict incr counts $branch
+  }
+  foreach corner {slow fast} {
+    dict set ::register_mean $corner [expr {[dict get $::register_mean $corner] / $registers}]
+  }
+  set result [dict create]
+  dict for {branch count} $counts {
+    foreach corner {slow fast} {
+      dict set result $branch $corner [expr {[dict get $sums $branch $corner] / $count}]
+    }
+  }
+  return $result
 }
-if {[llength $tree_paths] != 2} {
-  utl::error FLW 942 "clock_balance: no clock tree paths in the tile's slow view"
-}
-set ::tile_insertion [expr {([lindex $tree_paths 0] + [lindex $tree_paths 1]) / 2.0}]
 
 # ---------------------------------------------------------------------------
 # Padding
@@ -150,7 +269,13 @@ proc pad_branch {inst count} {
     odb::dbNet_destroy $net
     return
   }
-  set input [$inst findITerm A]
+  pad_ahead $inst A $count
+}
+
+# A chain of pads ahead of an input pin of the instance
+proc pad_ahead {inst pin count} {
+  set box [$inst getBBox]
+  set input [$inst findITerm $pin]
   set net [$input getNet]
   for {set index 0} {$index < $count} {incr index} {
     set net [new_pad $net [$box xMin] [$box yMin]]
@@ -159,88 +284,100 @@ proc pad_branch {inst count} {
   $input connect $net
 }
 
-proc measure {} {
-  estimate_parasitics -placement
-  # Arrivals exist once the timer has searched the design.
-  sta::worst_slack_cmd max
-  set sums [dict create]
-  set counts [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
-      continue
+# Pads that leave the smaller of the two misses against the targets. A
+# chain's buffers come out slower than one alone, so the count is taken
+# for pads 10% slower, and the next round closes what is left from below.
+proc pad_count_for {short_slow short_fast} {
+  set pad_slow [expr {1.1 * [dict get $::pad_delay slow]}]
+  set pad_fast [expr {1.1 * [dict get $::pad_delay fast]}]
+  set best 0
+  set best_miss [expr {max(abs($short_slow), abs($short_fast))}]
+  for {set count 1} {$count <= 40} {incr count} {
+    set miss [expr {max(abs($short_slow - $count * $pad_slow), abs($short_fast - $count * $pad_fast))}]
+    if {$miss < $best_miss - 1.0} {
+      set best $count
+      set best_miss $miss
     }
-    set name [[$iterm getInst] getName]
-    set vertex [lindex [$pin vertices] 0]
-    if {[sta::vertex_worst_arrival_path_rf $vertex rise max] eq "NULL"} {
-      puts "clock_balance: no arrival at [get_full_name $pin]"
-      continue
+  }
+  return $best
+}
+
+proc report_branches {label times} {
+  dict for {branch time} $times {
+    puts [format "clock_balance: %-6s %-26s slow %7.1f  fast %7.1f ps" $label $branch [dict get $time slow] [dict get $time fast]]
+  }
+  foreach corner {slow fast} {
+    set values {}
+    dict for {branch time} $times {
+      lappend values [dict get $time $corner]
     }
-    if {[dict exists $::register_group $name]} {
-      set group [dict get $::register_group $name]
-    } else {
-      set clocks [get_property $pin clocks]
-      if {[llength $clocks] == 0 || [get_name [lindex $clocks 0]] ne "clk_axi"} {
-        continue
+    puts [format "clock_balance: %-6s %s spread %.1f ps, register mean %.1f ps" $label $corner \
+      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] [dict get $::register_mean $corner]]
+  }
+}
+
+# The targets are the latest branch at each corner before padding. Each
+# round pads toward them and measures again; with global-route parasitics
+# the design is routed again first.
+proc balance_branches {parasitics rounds} {
+  set times [measure $parasitics]
+  report_branches before $times
+  set targets [dict create]
+  foreach corner {slow fast} {
+    set values {}
+    dict for {branch time} $times {
+      lappend values [dict get $time $corner]
+    }
+    dict set targets $corner [tcl::mathfunc::max {*}$values]
+  }
+  puts [format "clock_balance: target slow %.1f fast %.1f ps" [dict get $targets slow] [dict get $targets fast]]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set counts [dict create]
+    dict for {branch time} $times {
+      dict set counts $branch [pad_count_for [expr {[dict get $targets slow] - [dict get $time slow]}] [expr {[dict get $targets fast] - [dict get $time fast]}]]
+    }
+    # Each clock gate's enable register sits on the register tree, so a
+    # gate at the root leaves the enable the cycle less that tree's
+    # latency. Pads that every east branch needs go ahead of the east
+    # gate. Up to four of the clk_axi branch's go ahead of its gate, and
+    # the rest behind it, since the timer's corner mix above grows with
+    # the latency ahead of the gate.
+    set east_common 40
+    dict for {branch count} $counts {
+      if {[regexp {^clock_leaf_u_(tile_e|cluster_east)} $branch]} {
+        set east_common [expr {min($east_common, $count)}]
       }
-      set group axi
     }
-    if {![dict exists $sums $group]} {
-      dict set sums $group 0.0
+    set axi_ahead [expr {min(4, [dict get $counts axi])}]
+    set padded 0
+    if {$east_common > 0} {
+      pad_ahead $::east_gate CLK $east_common
+      incr padded $east_common
     }
-    dict set sums $group [expr {[dict get $sums $group] + [arrival $pin]}]
-    dict incr counts $group
-  }
-  set result [dict create]
-  dict for {group sum} $sums {
-    dict set result $group [expr {$sum / [dict get $counts $group]}]
-  }
-  dict for {name leaf} $::leaf_pins {
-    set time [arrival [get_pins $name/clk_core]]
-    if {[string match u_tile_* $name]} {
-      set time [expr {$time + $::tile_insertion}]
+    if {$axi_ahead > 0} {
+      pad_ahead $::axi_gate CLK $axi_ahead
+      incr padded $axi_ahead
+      dict incr counts axi [expr {-$axi_ahead}]
     }
-    dict set result $name $time
-  }
-  return $result
-}
-
-# The branch heads: the register trees' root and leaf buffers, the clk_axi
-# gate and the leaf buffer of each macro pin
-set heads [dict create]
-dict for {group inst_name} $::register_heads {
-  dict set heads $group [$block findInst $inst_name]
-}
-foreach inst [$block getInsts] {
-  if {[string match *u_axi_gate.u_cell [$inst getName]]} {
-    dict set heads axi $inst
-  }
-}
-dict for {name leaf} $::leaf_pins {
-  dict set heads $name [driver_of $leaf]
-}
-
-set times [measure]
-dict for {name time} $times {
-  puts [format "clock_balance: before %-18s %7.1f ps" $name $time]
-}
-set target [tcl::mathfunc::max {*}[dict values $times]]
-puts "clock_balance: target [format %.1f $target] ps, tile insertion [format %.1f $::tile_insertion] ps"
-for {set round 0} {$round < 4} {incr round} {
-  set padded 0
-  dict for {name time} $times {
-    set short [expr {$target - $time}]
-    if {$short > 5.0} {
-      pad_branch [dict get $heads $name] [expr {max(1, int($short / 30.0))}]
-      incr padded
+    dict for {branch count} $counts {
+      if {[regexp {^clock_leaf_u_(tile_e|cluster_east)} $branch]} {
+        incr count [expr {-$east_common}]
+      }
+      if {$count > 0} {
+        pad_branch [dict get $::heads $branch] $count
+        incr padded $count
+      }
     }
+    puts "clock_balance: round $round added $padded pad buffers"
+    if {$padded == 0} {
+      break
+    }
+    if {$parasitics eq "global_routing"} {
+      detailed_placement
+      global_route -congestion_iterations 30
+    }
+    set times [measure $parasitics]
   }
-  if {$padded == 0} {
-    break
-  }
-  set times [measure]
+  report_branches after $times
+  puts "clock_balance: $::pad_count pad buffers"
 }
-dict for {name time} $times {
-  puts [format "clock_balance: after  %-18s %7.1f ps" $name $time]
-}
-puts "clock_balance: $::pad_count pad buffers"

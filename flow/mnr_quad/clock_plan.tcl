@@ -167,15 +167,21 @@ if {[dict size $macro_pins] != 20 || [llength $::ram_pins] != 5} {
 # ---------------------------------------------------------------------------
 # Macro spines
 # ---------------------------------------------------------------------------
-# Each spine runs up a VDD channel beside its tile column: the west one
-# between the west tiles and the middle clusters, the east one between the
-# middle clusters and the east tiles, since the east column has no top
-# cells. Trunk buffers stand at each row's south edge and halfway up each
-# row, about 80 um apart, and carry nothing else. At a row's south edge a
-# row driver beside the trunk drives one leaf buffer per macro clock pin
-# of the row (the tile and the clusters that face it) and, on the west
-# spine, the leaf of the row's register tree. A last west trunk buffer in
-# the north strip drives the north strip's registers.
+# Two spines climb the tile columns in the VDD channels beside them: the
+# west one between the west clusters and the west tiles, the east one
+# between the middle clusters and the east tiles, since the east column
+# has no VDD rows. Global routing gives the top no M5 to M7 over a tile,
+# so every vertical net of a column runs in these channels. The channel
+# east of the west tiles carries the west config bus and its repair
+# buffers (47 BUFx24 in 8 um of channel above W1's south edge), around
+# which global routing sent a spine segment 110 um aside, 180 ps late.
+# Trunk buffers stand at each row's south edge and halfway up each row,
+# about 80 um apart, so that a segment sent around a crowded stretch of
+# channel stays short. At a row's south edge a row driver beside the
+# trunk drives one leaf buffer per macro clock pin of the row (the tile
+# and the clusters that face it) and, on the west spine, the leaf of the
+# row's register tree. A last west trunk buffer in the north strip drives
+# the north strip's registers.
 set ::leaf_pins [dict create]
 set row_nets [dict create]
 set die_top [expr {[[$block getDieArea] yMax] / double($::dbu)}]
@@ -193,14 +199,14 @@ foreach side {west east} {
     set tile_pin [dict get $macro_pins u_tile_$column$row]
     set tile_box [[$tile_pin getInst] getBBox]
     lassign [pin_point $tile_pin] tile_x tile_y
-    if {$side eq "west"} {
-      set trunk_x [expr {[$tile_box xMax] / double($::dbu) + 1.7}]
-    } else {
-      set trunk_x [expr {[$tile_box xMin] / double($::dbu) - 1.7}]
-    }
+    set trunk_x [expr {[$tile_box xMin] / double($::dbu) - 1.7}]
     set node_y [expr {$tile_y - 2.2}]
     set trunk [clock_buffer clock_spine_${side}_$row $::spine_master $trunk $trunk_x $node_y]
     set driver [clock_buffer clock_row_${side}_$row $::spine_master $trunk [expr {$trunk_x - 0.8}] [expr {$node_y - 0.27}]]
+    if {$side eq "west" || $row < 3} {
+      set middle_y [expr {([$tile_box yMin] + [$tile_box yMax]) / 2.0 / $::dbu}]
+      set trunk [clock_buffer clock_spine_${side}_${row}_middle $::spine_master $trunk $trunk_x $middle_y]
+    }
 
     set leaf_x [expr {$side eq "west" ? $tile_x : $trunk_x}]
     set leaf [clock_buffer clock_leaf_u_tile_$column$row $::leaf_master $driver $leaf_x [expr {$tile_y - 1.2}]]
@@ -209,14 +215,20 @@ foreach side {west east} {
     foreach cluster $clusters {
       set pin [dict get $macro_pins $cluster$row]
       lassign [pin_point $pin] pin_x pin_y
+      set master $::leaf_master
       if {$side eq "east"} {
+        # The east cluster's pin faces the east tile across a channel with
+        # no rows, and its net can only reach it along the row gap and up
+        # that channel, so the leaf stands at the row gap and is strong.
         set pin_x $trunk_x
+        set pin_y $node_y
+        set master $::spine_master
       } elseif {$cluster eq "u_cluster_west"} {
         set pin_x [expr {$pin_x + 0.6}]
       } else {
         set pin_x [expr {$pin_x - 1.6}]
       }
-      set leaf [clock_buffer clock_leaf_$cluster$row $::leaf_master $driver $pin_x $pin_y]
+      set leaf [clock_buffer clock_leaf_$cluster$row $master $driver $pin_x $pin_y]
       $pin connect $leaf
       dict set ::leaf_pins $cluster$row $leaf
     }

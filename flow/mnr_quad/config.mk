@@ -115,8 +115,21 @@ export PRE_CTS_TCL       = $(PROJECT_DIR)/flow/mnr_quad/clock_plan.tcl
 export POST_CTS_TCL      = $(PROJECT_DIR)/flow/mnr_quad/post_cts.tcl
 
 # ---------------------------------------------------------------------------
-# Final report
+# Detailed route
 # ---------------------------------------------------------------------------
+# Run 21 stood at 16 to 22 violations from its fourth iteration on, in
+# short stubborn-tile iterations, so the route stops at iteration 15.
+export DETAILED_ROUTE_END_ITERATION = 15
+export SKIP_REPORT_METRICS = 1
+
+# ---------------------------------------------------------------------------
+# Final report and GDS
+# ---------------------------------------------------------------------------
+# The tile's GDS is merged into the quadrant's. The clusters are black
+# boxes with no layout, and the platform leaves its RAMs empty too.
+export TILE_GDS         ?= $(PROJECT_DIR)/build/mnr_tile/results/asap7/mnr_tile/base/6_final.gds
+export ADDITIONAL_GDS    = $(TILE_GDS)
+export GDS_ALLOW_EMPTY   = fakeram.*|mnr_cluster_.*
 # M8 and M9 have no resistance in the platform's RC table, which stops the
 # flow's own drop analysis (PSM-0021).
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/mnr_quad/final_rc.tcl
