@@ -337,10 +337,11 @@ Every clocked element of the quadrant is balanced to one arrival time at its
 own registers: the top's registers and the image RAMs at their clock pins,
 the clusters at their clock pins, and each tile at its internal registers,
 which lie the tile's insertion delay behind its clock pin. The tile's timing
-view gives that delay as its clock tree paths (147 to 196 ps at the slow
-corner; the mean, 171 ps, is used). The structure is built before the tree
-builder runs (``flow/mnr_quad/clock_plan.tcl``) and padded after it
-(``flow/mnr_quad/clock_balance.tcl``). Its branches are listed below.
+view of each corner gives that delay as its clock tree paths (147 to 196 ps
+at the slow corner, whose mean of 171 ps is used there). The structure is
+built before the tree builder runs (``flow/mnr_quad/clock_plan.tcl``) and
+padded after it (``flow/mnr_quad/clock_balance.tcl``). Its branches are
+listed below.
 
 =================  ================================  =======================================
 Branch             Built by                          Sinks
@@ -348,35 +349,44 @@ Branch             Built by                          Sinks
 Root               buffer at the clk_core port       the four branch heads below
 South tree         tree builder, from a root buffer  registers of the south band, image RAMs
 clk_axi tree       tree builder, from the AXI gate   AXI slave registers
-West spine         one trunk buffer a tile row, in   west tiles, west and middle clusters,
-                   the channel east of the west      registers above the south band, by
-                   tiles, and one in the north       their nearest row
-                   strip
-East spine         behind the east gate, one trunk   east tiles and east clusters
-                   buffer a tile row, in the VDD
+West spine         trunk buffers every 80 um in the  west tiles, west and middle clusters,
+                   channel west of the west tiles,   registers above the south band, by
+                   and one in the north strip        their nearest row
+East spine         behind the east gate, trunk       east tiles and east clusters
+                   buffers every 80 um in the VDD
                    channel west of the east tiles
 =================  ================================  =======================================
 
-Both clock gates stand at the root, with their enable registers beside them.
-For ``clk_axi`` this keeps the latency ahead of the divider to a few
-picoseconds, which matters because the timer, with both corners loaded in the
-flow, applies the slow corner's latency up to a divider at the fast corner
-too. The enable registers are clocked by the south tree like every other
-register, so an enable has the period less the tree's latency to reach its
-gate.
+Both clock gates stand near the root, with their enable registers beside
+them. The enable registers are clocked by the south tree like every other
+register, so an enable has the period less the difference between the
+tree's latency and the gate's to reach its gate. The ``clk_axi`` gate takes
+its clock straight from the root buffer, because the timer, with both
+corners loaded in the flow, applies the slow corner's latency up to a
+divider at the fast corner too.
 
-A trunk buffer stands at each tile row's south edge and drives only the next
-trunk buffer and a row driver beside it. The row driver drives one leaf
-buffer for each macro clock pin of the row, and on the west spine the root of
-that row's register tree. At the slow corner a low-Vt trunk stage costs about
-70 ps for one row pitch.
+Global routing gives the top no M5 to M7 over a tile, so every vertical net
+of a column runs in the channels beside it. The channel east of the west
+tiles carries the west config bus and its repair buffers, so the west spine
+runs in the channel on the other side. A trunk buffer stands at each tile
+row's south edge and halfway up each row. At the south edge a row driver
+beside the trunk drives one leaf buffer for each macro clock pin of the row,
+and on the west spine the root of that row's register tree. The east
+clusters' pins face the east tiles across a channel without rows, so their
+leaves stand at the row gap.
 
 After the tree builder, the RAMs' clock pins join the nearest leaf of the
 south tree, and each branch that arrives early gets a chain of buffers ahead
-of its head (after the gate for ``clk_axi``) until it is within 5 ps of the
-latest branch. In the first full run the latest branch was tile E3 at
-620.7 ps (slow corner, placement parasitics), and 273 buffers padded the
-others (runs/quad_clock_plan.rst).
+of its head. Wire delay does not shrink at the fast corner while buffer
+delay halves, so the wire-heavy branches to the upper rows cannot match the
+padded ones at both corners. Each branch therefore gets the pad count that
+leaves the smaller of its misses at the two corners. Pads that every east
+branch needs go ahead of the east gate, and the ``clk_axi`` branch's behind
+the AXI gate. The padding runs twice: on placement
+parasitics, and at the end of the clock-tree stage on a trial global route.
+In run 27 the branches then spread over 45 ps at the slow corner and 72 ps
+at the fast corner, around a mean register arrival of 749 ps and 429 ps
+(runs/quad_clock_plan.rst).
 
 Links between tiles are single register-to-register paths across a 4 um gap,
 and their hold margin depends on the skew between neighbouring tiles. The

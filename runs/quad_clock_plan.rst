@@ -116,3 +116,88 @@ How far the branches stay balanced depends on the wire model, which the
 routed parasitics will settle. The second balance named above has to run on
 them.
 
+
+Balance at both corners on a trial route
+----------------------------------------
+
+Runs 23 to 26 ran the clock-tree and global-route stages again with the
+padding measured at both corners (``clock_balance.tcl``, each branch taking
+the pad count that leaves the smaller of its two misses) and repeated at the
+end of the clock-tree stage on a trial global route. A probe of run 21's
+branches on a fresh global route, one corner a session, first showed how far
+the two parasitic models part: at the slow corner the branches spread from
+650 ps (south tree) to 770 ps (cluster E0), at the fast corner from 257 to
+478 ps.
+
+Three trial routes (runs 23, 24 and 25 on the same placement) put the tile
+rows 2 and 3, the middle and west clusters of those rows and the north strip
+180 ps late at both corners, against the placement estimate. The route
+guides of the spine segment above W1 explain it:
+
+::
+
+  clknet_clock_spine_west_1  (trunk at x 158.3 um, y 207 um, to y 287 um)
+  102600 206910 157890 207480 M4      56 um west along the row gap
+  102600 208620 103170 365370 M5      up the channel west of W1
+  102600 364800 158460 365370 M4      back east at the next row gap
+  157890 287280 158460 365370 M5      down to the middle trunk buffer
+
+Global routing gives the top no M5 to M7 over a tile: in the gcells over W1,
+usage equals capacity on all three layers (M5 12/12, M6 9/9, M7 9/9), although
+the tile's view obstructs only M1 to M6. Every vertical net of a column
+therefore runs in the channels beside it, and the channel east of the west
+tiles carries the west config bus, whose repair buffers include 47 BUFx24
+cells in 8 um of channel just above W1's south edge. Run 23 moved the west
+trunk buffers over the tile's clock pin, which changed nothing, since the
+router could not use M7 there. Run 25 moved the west spine into the channel
+west of the west tiles, and the 180 ps step was gone.
+
+The trial route also showed two smaller faults. The east clusters' leaves
+stood in the VDD channel at the height of the cluster's pin, whose net can
+only reach the pin along the row gap and up the channel without rows, so
+they arrived up to 100 ps late (cluster E0 at 807 ps); their leaves now
+stand at the row gap and are BUFx12f. And with the latency near 830 ps the
+AXI gate at the root missed its enable setup:
+
+::
+
+  final | ... | -97.540 | -7254.8 | -165.1 | 2 | u_clock_reset.u_axi_gate.u_cell/ENA
+
+Run 26 put the pads that every east branch needs ahead of the east gate,
+and up to four of the clk_axi branch's ahead of the AXI gate. The second
+half failed: with both corners loaded, the timer gives clk_axi the slow
+corner's latency up to its gate at the fast corner too, so the flow saw
+clk_axi about 60 ps late there, and the global-route stage's hold repair of
+the AXI read data registers stopped the run:
+
+::
+
+  0   | 0 |   0 | ... | -130.933 | -5935.262 | u_axi_slave.s_axi_rdata[0]$_SDFFE_PN0P_/D
+  340 | 0 |   5 | ... |  -87.673 | -1070.148 | u_axi_slave.s_axi_rdata[0]$_SDFFE_PN0P_/D
+  [ERROR GRT-0232] Routing congestion too high.
+
+Run 27 keeps the clk_axi pads behind the gate. Its figures follow, in ps, as
+mean arrivals at the slow and fast corners.
+
+======================================  ==========  ==========
+Figure                                  Slow        Fast
+======================================  ==========  ==========
+Spread, placement parasitics            49.8        42.2
+Spread, trial route, before padding     81.3        85.2
+Spread, trial route, after padding      44.5        71.5
+Register mean, trial route              748.9       428.9
+North strip registers, trial route      731.8       474.0
+South tree registers, trial route       761.2       408.4
+======================================  ==========  ==========
+
+The fast-corner spread follows the wire of the spines: the branches of row 3
+and the north strip are the latest at the fast corner and among the earliest
+at the slow one. The north strip's registers stand 45 ps after the mean at
+the fast corner, near sign-off's limit of 47 ps for registers on port paths.
+The padded branches (south tree, clk_axi) came out 40 to 75 ps slower on
+the trial route than on placement parasitics, because their pads, placed at
+one point and legalised apart, gain wire; since the second padding can only
+add, it raised the mean by 100 ps. After the clock-tree stage's repair the
+AXI gate's enable had +10.6 ps of setup at a mean of 647 ps; the extra
+100 ps comes off that slack, because the gate stands at the root while its
+enable register follows the register tree.

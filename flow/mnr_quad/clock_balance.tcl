@@ -339,25 +339,20 @@ proc balance_branches {parasitics rounds} {
     # Each clock gate's enable register sits on the register tree, so a
     # gate at the root leaves the enable the cycle less that tree's
     # latency. Pads that every east branch needs go ahead of the east
-    # gate. Up to four of the clk_axi branch's go ahead of its gate, and
-    # the rest behind it, since the timer's corner mix above grows with
-    # the latency ahead of the gate.
+    # gate. The clk_axi branch's pads stay behind its gate: with four ahead
+    # of it (run 26), the timer's corner mix above made the flow see clk_axi
+    # 60 ps late at the fast corner, and hold repair of the AXI read data
+    # filled the south band until global routing stopped (GRT-0232).
     set east_common 40
     dict for {branch count} $counts {
       if {[regexp {^clock_leaf_u_(tile_e|cluster_east)} $branch]} {
         set east_common [expr {min($east_common, $count)}]
       }
     }
-    set axi_ahead [expr {min(4, [dict get $counts axi])}]
     set padded 0
     if {$east_common > 0} {
       pad_ahead $::east_gate CLK $east_common
       incr padded $east_common
-    }
-    if {$axi_ahead > 0} {
-      pad_ahead $::axi_gate CLK $axi_ahead
-      incr padded $axi_ahead
-      dict incr counts axi [expr {-$axi_ahead}]
     }
     dict for {branch count} $counts {
       if {[regexp {^clock_leaf_u_(tile_e|cluster_east)} $branch]} {
