@@ -39,3 +39,9 @@ The runs are listed below.
    "19", "quad", "config registers in the row gaps, M6 and M7 at full capacity", "global route, stopped (config bus to W0 and W3)", "-138", "-", "-", "0", "-", "-", "this table"
    "20", "tile", "cells padded 2 / 1 sites", "detailed route, guide and stubborn-tile iterations when the session ended (setup and hold at global route)", "-2.0", "-4.7", "+8.0", "0", "36 (4th iter.)", "4,054", "tile_routing.rst"
    "21", "quad", "cells spread along macro edges, M6 and M7 at full capacity", "detailed route, stubborn-tile iterations when the session ended (setup and hold at global route; hold misses at the next-quadrant inputs)", "+10.6", "0", "-59.3", "0", "22 (6th iter.)", "-", "quad_clock_plan.rst"
+   "22", "tile", "run 20 continued from global route on 12 threads", "GDS, sign-off run (setup and hold from sign-off)", "+7.3", "0", "+3.6", "0", "0", "4,004", "tile_routing.rst"
+   "23", "quad", "padding at both corners and again on a trial route; west trunks over the tile; M9 straps every 5 um", "clock tree, stopped (trial route: rows 2 and 3 of the west column 180 ps late)", "-", "-", "-", "-", "-", "-", "quad_clock_plan.rst"
+   "24", "quad", "west spine in the channel east of the tiles, trunks every 80 um", "clock tree, stopped (same 180 ps step)", "-", "-", "-", "-", "-", "-", "quad_clock_plan.rst"
+   "25", "quad", "west spine in the channel west of the tiles", "global route, stopped (AXI gate enable)", "-97.5", "-", "-", "0", "-", "-", "quad_clock_plan.rst"
+   "26", "quad", "east cluster leaves at the row gap, pads ahead of both gates", "global route, stopped by GRT-0232 in hold repair of the AXI read data", "-", "-", "-131", "-", "-", "-", "quad_clock_plan.rst"
+   "27", "quad", "clk_axi pads behind its gate", "global route (after repair)", "-17.5", "-", "+8.1", "0", "-", "-", "quad_clock_plan.rst"

@@ -61,11 +61,31 @@ Iteration  Run 16 minutes  Run 16          Run 20
 
 The minutes column gives run 16 and run 20 in turn. The fourth iteration of
 run 20 brought the count to 36, nearly all on M3 (11 spacing, 10 shorts);
-the run was in its stubborn-tile iterations, at 7 violations,
-when the session ended, and no GDS of the tile exists yet.
-The earlier outline routed down to 10 violations in five iterations with
-the M5 straps at 2.7 um (runs/tile_first_pass.rst); what in the 53.24 um
-tile makes M2 and M3 pin access this much harder has not been found. One
-candidate is the M5 straps, now 0.216 um wide at 5.4 um, whose wider metal
-may carry larger spacing to signal wires; the violation table above does
-not show it directly.
+the run was in its stubborn-tile iterations, at 7 violations, when the
+session ended.
+
+Run 22 restarted run 20 from its global-routed database, unchanged, on 12
+threads instead of 8. The router repeated run 20's counts iteration for
+iteration and finished clean in its first stubborn-tile iteration:
+
+=========  =======  ==========
+Iteration  Minutes  Violations
+=========  =======  ==========
+0          20.5     11,993
+1          29.3     1,673
+2          24.2     1,075
+3          15.1     36
+4          5.3      7
+5          2.4      7
+6          15.8     0
+=========  =======  ==========
+
+Detailed routing took 1 h 54 min in all, with a peak of 18 GB. The seven
+violations left after iteration 4 were on M3 (5 spacing, 2 shorts). The
+tile then went through fill and the final report to GDS, and its views
+were written from 6_final, one corner a session. What in this outline
+makes M2 and M3 pin access this much harder than in the earlier one
+(runs/tile_first_pass.rst), which routed to 10 violations in five
+iterations with the M5 straps at 2.7 um, has not been found. One candidate
+is the M5 straps, now 0.216 um wide at 5.4 um, whose wider metal may carry
+larger spacing to signal wires.

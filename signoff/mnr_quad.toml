@@ -51,6 +51,19 @@ name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
 # ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_axi_n"]
+reason = "asynchronous reset pins, each through a two-register synchronizer of its domain (doc/specification.rst, section 4.3)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["power_off_request", "power_good"]
+reason = "asynchronous power handshake pins, each through a two-register synchronizer in the power controller (doc/specification.rst, section 3.4)"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]

@@ -28,6 +28,14 @@ name = "scan_shift"
 sdc  = ["constraints/mnr_tile.sdc"]
 
 # ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "static"
+from   = ["bypass_north", "bypass_south"]
+reason = "tied to constants by the quadrant for each tile position and never changed while clk_core runs (doc/specification.rst, sections 3.3 and 9.2)"
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]

@@ -11,8 +11,10 @@ import pya
 
 # Layer: colour and KLayout dither pattern (1 hollow, 2 solid, 5 to 12 hatched)
 shown = {"OUTLINE": ("#303030", 1), "PLACEMENT_BLK": ("#c04040", 9), "REGIONS": ("#2040ff", 1), "M9": ("#e8c060", 5)}
+metals = {"M2": ("#4060c0", 5), "M3": ("#40a040", 5), "M4": ("#c08040", 5), "M5": ("#c04040", 5),
+          "M6": ("#8040c0", 5), "M7": ("#40a0a0", 5)}
 if "layers" in globals() and layers:
-    shown = {name: shown.get(name, ("#606060", 1)) for name in layers.split()}
+    shown = {name: shown.get(name, metals.get(name, ("#606060", 1))) for name in layers.split()}
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config

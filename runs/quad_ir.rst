@@ -1,0 +1,51 @@
+.. ===========================================================================
+.. quad_ir.rst   Run record: static IR of the quadrant's grid
+.. ===========================================================================
+
+==================================
+Run record: quadrant static IR
+==================================
+
+scripts/ir_maps on the global-routed quadrant of run 21 put the worst VDD
+drop at 3.01% of 0.7 V at peak power, against the quadrant's share of 2.0%,
+with VDD_SW at 2.25%. The worst nodes lay on the M1 and M2 rails between
+the image RAMs in the south band. To find where the drop arises, the grid
+was rebuilt in variants on one placed database of the quadrant (run 21's
+placement, its grid ripped up and built again by pdngen) and the script
+was run on each. Placement power is lower than global-route power, so these
+figures stand below run 21's.
+
+The worst drop of each layer on the first variant showed where it comes
+from:
+
+::
+
+  M1  16.32 mV at (198.99, 31.05)      between image RAMs 1 and 2
+  M5  13.68 mV
+  M8  13.64 mV
+  M9  12.56 mV at (187.00, 0.39)       south edge, between bumps
+
+Three quarters of the drop was already present on M9, which carried the
+current from the bumps to the south band, and the rest was below M8 at the
+RAMs, which reached M8 through 16 single-cut via stacks each. The variants
+and their worst VDD drop at peak follow.
+
+==================================================  ==========  ==========
+Grid variant                                        VDD         VDD_SW
+==================================================  ==========  ==========
+Run 21's grid                                       2.40%       -
+M6 and M7 straps over the RAMs, M5 at 1 um pitch    2.33%       -
+and M9 straps every 5 um (1.5 um wide)              1.95%       -
+and the bump array of the sign-off feed points      1.74%       1.57%
+==================================================  ==========  ==========
+
+The IR script had placed its bump array centred on the die, while the
+sign-off configuration's feed points (scripts/bumps/bump_sources.tcl) start
+at (25, 25) um. Both now use the latter, which puts a bump row over the
+south band, and each sign-off bump feeds every M9 strap of its net under its
+16 um pad rather than the nearest one. Widening M8 to 2 um was tried as
+well, but pdngen then left the row gap between tile rows 1 and 2 without a
+VSS connection (PDN-0179), so M8 keeps 1.6 um at a 10 um pitch.
+
+The figures above are estimates on placement power with the timer's default
+activity; the routed quadrant's figures are in runs/runs.rst and the README.

@@ -1,0 +1,16 @@
+name,figure,value
+mnr_tile,bench_bits_per_cycle,128
+mnr_tile,bench_hop_latency_cycles,3
+mnr_tile,cell_area_um2,4004.22
+mnr_tile,core_area_um2,7867.37
+mnr_tile,die_area_um2,8280.51
+mnr_tile,excepted_endpoints,1152
+mnr_tile,exceptions,4
+mnr_tile,hold_slack_ns,0.003632
+mnr_tile,max_delays_ns,0.943
+mnr_tile,period_ns,0.943
+mnr_tile,power_mw,11.507
+mnr_tile,setup_slack_ns,0.007341
+mnr_tile,synth_cells,23264
+mnr_tile,timed_endpoints,32544
+mnr_tile,wire_length_um,195103

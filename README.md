@@ -16,34 +16,37 @@ doc/design_review.rst lists the faults found in the plan and their tests.
 
 ![Quadrant at global route (run 21): five macro columns, the south band with the image RAMs and the top logic, the VDD_SW region (blue) with its blocked channel and row gaps (red), the M9 straps](runs/quad_placement.png)
 
-The tile at global route (run 20) is in runs/tile_placement.png. Both
+The routed tile (run 22, M3 to M6) is in runs/tile_routed.png. Both
 pictures were drawn by flow/common/layout_picture.py from DEF written out of
 the databases.
 
 ## Targets and results
 
-Nothing is signed off yet. The figures below come from the runs named in the
-last column (runs/runs.rst), made on commits 8bbdec4 (tile) and b1396df
-(quadrant); the bench figures come from commit a44cd52.
+The tile is signed off: `signoff run signoff/mnr_tile.toml` gives SIGNOFF
+PASS on run 22 (runs/signoff_mnr_tile.txt), built from the tile's RTL and flow
+of commit 8bbdec4 and judged with the configuration of the commit that added runs/signoff.csv. The
+quadrant is not signed off. Its figures come from the runs named in the last
+column (runs/runs.rst); the bench figures come from commit a44cd52.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Tile cells, placed (no taps) | about 22,800 | 22,857 at SLOTS = 30 | runs/slots_sizing.rst |
-| Tile outline | 3:1 strip, 52% utilization | 53.24 x 155.52 um; 4,054 um2 of cells, 51.5% of the core at global route | runs/runs.rst, run 20 |
-| Tile setup, slow corner | 0.943 ns, no negative slack | -2.0 ps at global route (15 table clock-gate enables) | runs/runs.rst, run 20 |
-| Tile hold, fast corner | no negative slack | +8.0 ps at global route (8 ps margin) | runs/runs.rst, run 20 |
-| Tile routed, DRC, LVS, IR | clean; IR 0.4% at peak | not reached: detailed routing at 7 violations in its stubborn-tile iterations (run 20), still running when the session ended | runs/tile_routing.rst |
-| Quadrant routed, DRC, LVS | clean | not reached: detailed routing at 16 violations in its stubborn-tile iterations (run 21), still running when the session ended | runs/runs.rst |
-| Quadrant clock structure | balanced branches | latest branch 619 ps (slow corner), every branch padded to within 5 ps of it | runs/quad_clock_plan.rst |
-| Quadrant setup, slow corner | 0.943 ns, no negative slack | +10.6 ps after repair at global route, no overflow | runs/runs.rst, run 21 |
-| Quadrant hold, fast corner | no negative slack | -59.3 ps at global route (next-quadrant input registers) | runs/runs.rst, run 21 |
+| Tile outline | 3:1 strip, 52% utilization | 53.24 x 155.52 um; 4,004 um2 of cells, 51.5% of the core | sign-off, run 22 |
+| Tile setup / hold | no negative slack, slow and fast corners | +7.3 ps (slow) / +3.6 ps (fast), every mode | sign-off, run 22 |
+| Tile clock | skew at the registers | 272 ps latency, 42 ps skew, 24 ps at port registers | sign-off, run 22 |
+| Tile routing, DRC, LVS | clean | clean (0 router and deck violations) | sign-off, run 22 |
+| Tile static IR | 0.4% at peak | 0.31% (11.5 mW on the workload) | sign-off, run 22 |
+| Quadrant routed, DRC, LVS | clean | detailed routing of run 27 in progress | runs/runs.rst |
+| Quadrant clock structure | balanced branches at both corners | 45 ps spread (slow), 72 ps (fast) on a trial route | runs/quad_clock_plan.rst, run 27 |
+| Quadrant setup, slow corner | 0.943 ns, no negative slack | -17.5 ps after repair at global route (AXI clock gate enable) | runs/runs.rst, run 27 |
+| Quadrant hold, fast corner | no negative slack | +8.1 ps after repair at global route | runs/runs.rst, run 27 |
 | Tile throughput | 128 bits a cycle | 128 | tile bench, workload |
 | Quadrant throughput | 1,024 bits a cycle | 1,024 | quadrant bench, workload |
 | Hop latency | 3 cycles at most | 3 (2 pin to pin through a bypassed port) | both benches, workload |
 | SLVT share per level | at most 25% | 0% (LVT and RVT only) | flow settings |
-| Static IR, quadrant / tile | 2.0% / 0.4% at peak | estimates: VDD 3.01%, VDD_SW 2.25%, tile 0.30% (global-routed databases; worst at the image RAMs) | scripts/ir_maps, runs 20 and 21 |
-| Scan shift | every chain flushed, east on and off | pass: 18 chains with the east half on; west and top chains with it off, scan_out_east held at 0 | scripts/scan_shift, runs 20 and 21 |
-| Four-state reset and power cycle | no control output unknown after reset | pass (scan_out_top known from cycle 9) | scripts/reset_x, scripts/power_cycle, runs 20 and 21 |
+| Static IR, quadrant | 2.0% at peak | estimates on a placed quadrant: VDD 1.74%, VDD_SW 1.57% | runs/quad_ir.rst |
+| Scan shift | every chain flushed, east on and off | pass on the global-routed pair of runs 20 and 21 | scripts/scan_shift |
+| Four-state reset and power cycle | no control output unknown after reset | pass on the global-routed pair of runs 20 and 21 | scripts/reset_x, scripts/power_cycle |
 
 ## What is closed and what is open
 
@@ -58,25 +61,19 @@ Closed:
   their bars at commit a44cd52.
 - Constraints of every mode at both levels; early sign-off of both levels
   passes lock, exceptions, constrained and sdc.
-- Tile through placement, the tree and global route in its final outline.
-- Quadrant through placement, its own clock structure and global route.
+- The tile, signed off in all three modes (run 22), with its views written
+  from the routed database one corner a session.
 
 Open (each with its figure in signoff/pending where a check fails):
-- Tile detailed routing, GDS and the first whole sign-off run
-  (runs/tile_routing.rst). Run 20, with padded cells, was down to 7
-  violations and still routing when this was written.
-- Quadrant detailed routing, GDS and whole sign-off run. Run 21 was down to
-  16 violations and still routing when this was written.
-- Quadrant hold at the next-quadrant input registers: the clock branches are
-  balanced at the slow corner on placement parasitics and need balancing
-  again on global-route parasitics at both corners
+- Quadrant detailed routing, GDS and whole sign-off run (run 27).
+- Quadrant setup at the AXI clock gate's enable, -17.5 ps at global route:
+  the gate stands at the root while its enable register follows the
+  register tree, whose latency the trial-route padding raised by 100 ps
   (runs/quad_clock_plan.rst).
-- Static IR of both rails, over the quadrant's share by the estimate.
-- Flat clock balance: scripts/figures on the global-routed pair, with its own
-  placement estimate, reads 380 ps of skew over all registers and 41 to
-  81 ps between neighbouring tile rows (runs/quad_clock_plan.rst). Flat
-  timing (scripts/flat_timing) on the same estimate fails: setup -191 ps,
-  hold -111 ps (slow) and -138 ps (fast), at tile boundaries.
+- The quadrant was balanced against the tile's views from its clock-tree
+  stage; sign-off times it with the views of the routed tile.
+- Flat timing and flat clock balance of the routed pair (scripts/flat_timing,
+  scripts/figures), and the project's own scripts on the routed databases.
 
 ## Using it
 
