@@ -24,7 +24,7 @@ the databases.
 
 The tile is signed off: `signoff run signoff/mnr_tile.toml` gives SIGNOFF
 PASS on run 22 (runs/signoff_mnr_tile.txt), built from the tile's RTL and flow
-of commit 8bbdec4 and judged with the configuration of the commit that added runs/signoff.csv. The
+of commit 8bbdec4 and judged with the configuration of commit 1bd1d5f. The
 quadrant is not signed off. Its figures come from the runs named in the last
 column (runs/runs.rst); the bench figures come from commit a44cd52.
 
