@@ -74,6 +74,6 @@ puts $out ""
 puts $out "\[power.sources\]"
 foreach net {VDD VDD_SW VSS} {
   puts $out "$net = \[[join [dict get $points $net] {, }]\]"
-  puts "bump_sources: $net fed at [llength [dict get $points $net]] bumps"
+  puts "bump_sources: $net fed at [llength [dict get $points $net]] points"
 }
 close $out
