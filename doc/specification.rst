@@ -713,19 +713,25 @@ Grid               Layer   Width     Pitch      Use
 =================  ======  ========  =========  ==============================================
 VDD                M1, M2  0.018 um  0.54 um    rails on the top's rows
 VDD                M5      0.120 um  5.4 um     straps over the top's rows
-VDD                M8, M9  1.600 um  10.0 um    mesh under the bumps
-VDD_SW             M8, M9  1.600 um  10.0 um    mesh over the east region only
+VDD                M8      1.600 um  10.0 um    mesh under the bumps
+VDD                M9      1.500 um  5.0 um     mesh under the bumps
+VDD_SW             M8      1.600 um  10.0 um    mesh over the east region only
+VDD_SW             M9      1.500 um  5.0 um     mesh over the east region only
 Tiles              M7      0.544 um  5.4 um     straps over each tile, landing on its M6 pins
                                                 and tied to M8
 Clusters           M7      -         -          the cluster's own M7 supply pins, tied to M8
-Image RAMs         M5      0.120 um  2.0 um     straps over the RAM's M4 supply pins, tied
-                                                to M8
+Image RAMs         M5      0.120 um  1.0 um     straps over the RAM's M4 supply pins
+Image RAMs         M6      0.288 um  2.16 um    straps over each RAM
+Image RAMs         M7      0.544 um  2.7 um     straps over each RAM, tied to M8
 =================  ======  ========  =========  ==============================================
 
 The tile and cluster grids of the east column belong to the VDD_SW domain. The
-bumps are at 50 um pitch, with supply and ground alternating. The three bump
-columns over the east region carry VDD_SW and VSS and feed its M8 and M9 mesh.
-The other bump columns carry VDD and VSS.
+bumps are at 50 um pitch from (25, 25) um, with supply and ground
+alternating, and each bump feeds the M9 straps of its net under its 16 um
+pad. The three bump columns over the east region carry VDD_SW and VSS and
+feed its M8 and M9 mesh. The other bump columns carry VDD and VSS. Most of
+the drop at the south band arose in the M9 mesh between bumps, which is why
+M9 has a strap of each rail every 5 um (runs/quad_ir.rst).
 
 8.4 Placement of the top's cells
 --------------------------------
