@@ -51,6 +51,19 @@ name  = "fakeram7_256x32"
 model = ["sim/fakeram7_256x32.v"]
 
 # ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, so bit 0 of each response is always 0 (doc/interface.rst, section 3.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words, and the slave ignores address bits [1:0] (doc/interface.rst, section 3.4)"
+
+# ---------------------------------------------------------------------------
 # Crossings
 # ---------------------------------------------------------------------------
 [[crossing]]

@@ -25,8 +25,11 @@ the databases.
 The tile is signed off: `signoff run signoff/mnr_tile.toml` gives SIGNOFF
 PASS on run 22 (runs/signoff_mnr_tile.txt), built from the tile's RTL and flow
 of commit 8bbdec4 and judged with the configuration of commit 1bd1d5f. The
-quadrant is not signed off. Its figures come from the runs named in the last
-column (runs/runs.rst); the bench figures come from commit a44cd52.
+quadrant is not signed off. Its first whole sign-off run, on run 27 (built
+from the quadrant's flow of commit 978c944 with the tile's views from its
+clock-tree stage, and judged with the configuration of commit c81c825 and
+the routed tile's views), gives SIGNOFF FAIL (runs/quad_signoff.rst,
+runs/signoff_mnr_quad.txt). The bench figures come from commit a44cd52.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,19 +37,21 @@ column (runs/runs.rst); the bench figures come from commit a44cd52.
 | Tile outline | 3:1 strip, 52% utilization | 53.24 x 155.52 um; 4,004 um2 of cells, 51.5% of the core | sign-off, run 22 |
 | Tile setup / hold | no negative slack, slow and fast corners | +7.3 ps (slow) / +3.6 ps (fast), every mode | sign-off, run 22 |
 | Tile clock | skew at the registers | 272 ps latency, 42 ps skew, 24 ps at port registers | sign-off, run 22 |
-| Tile routing, DRC, LVS | clean | clean (0 router and deck violations) | sign-off, run 22 |
+| Tile routing, DRC, LVS | clean | clean | sign-off, run 22 |
 | Tile static IR | 0.4% at peak | 0.31% (11.5 mW on the workload) | sign-off, run 22 |
-| Quadrant routed, DRC, LVS | clean | detailed routing of run 27 in progress | runs/runs.rst |
-| Quadrant clock structure | balanced branches at both corners | 45 ps spread (slow), 72 ps (fast) on a trial route | runs/quad_clock_plan.rst, run 27 |
-| Quadrant setup, slow corner | 0.943 ns, no negative slack | -17.5 ps after repair at global route (AXI clock gate enable) | runs/runs.rst, run 27 |
-| Quadrant hold, fast corner | no negative slack | +8.1 ps after repair at global route | runs/runs.rst, run 27 |
+| Quadrant routing | clean | 41 router violations (M6 shorts over image RAM 0, M5 spacing in two row gaps) | sign-off, run 27 |
+| Quadrant DRC / LVS | clean | DRC: see runs/signoff_mnr_quad.txt; LVS: 5 shorts, VSS open at the first row | sign-off, run 27 |
+| Quadrant setup, slow corner | 0.943 ns, no negative slack | -282.7 ps (east tile outputs to the east clusters) | sign-off, run 27 |
+| Quadrant hold, fast corner | no negative slack | -79.6 ps (tile inputs, against the routed tile's views) | sign-off, run 27 |
+| Quadrant clock structure | balanced branches at both corners | 45 ps spread (slow), 72 ps (fast) on a trial route; port skew 55.9 ps against 47.2 ps | runs/quad_clock_plan.rst, sign-off, run 27 |
+| Static IR, quadrant | 2.0% at peak | VDD 2.08%, VDD_SW 1.95% (sign-off; VSS not solved, not in one piece); 1.93% / 1.56% (scripts/ir_maps) | sign-off, run 27 |
+| Static IR with the tile's own drop | 2.4% at peak | VDD 2.24%, VDD_SW 1.87% (scripts/ir_maps) | run 27 |
 | Tile throughput | 128 bits a cycle | 128 | tile bench, workload |
 | Quadrant throughput | 1,024 bits a cycle | 1,024 | quadrant bench, workload |
 | Hop latency | 3 cycles at most | 3 (2 pin to pin through a bypassed port) | both benches, workload |
 | SLVT share per level | at most 25% | 0% (LVT and RVT only) | flow settings |
-| Static IR, quadrant | 2.0% at peak | estimates on a placed quadrant: VDD 1.74%, VDD_SW 1.57% | runs/quad_ir.rst |
-| Scan shift | every chain flushed, east on and off | pass on the global-routed pair of runs 20 and 21 | scripts/scan_shift |
-| Four-state reset and power cycle | no control output unknown after reset | pass on the global-routed pair of runs 20 and 21 | scripts/reset_x, scripts/power_cycle |
+| Scan shift | every chain flushed, east on and off | pass on the routed netlists | scripts/scan_shift, runs 22 and 27 |
+| Four-state reset and power cycle | no control output unknown after reset | pass on the routed netlists | scripts/reset_x, scripts/power_cycle, runs 22 and 27 |
 
 ## What is closed and what is open
 
@@ -58,22 +63,28 @@ Closed:
 - Tile bench: nine runs pass on the RTL, with 100% line and branch coverage
   and 30 of 30 (20 of 20 control) mutants caught.
 - Quadrant bench: all seven runs pass, with coverage and mutants passing
-  their bars at commit a44cd52.
-- Constraints of every mode at both levels; early sign-off of both levels
-  passes lock, exceptions, constrained and sdc.
+  their bars.
+- Constraints of every mode at both levels; early sign-off of both levels.
 - The tile, signed off in all three modes (run 22), with its views written
-  from the routed database one corner a session.
+  from the routed database one corner a session. Outline 53.24 x 155.52 um,
+  4,004 um2 of cells.
+- The quadrant to GDS and a whole sign-off run in all three modes (run 27);
+  the project's scan, reset, power-cycle and IR scripts pass on it.
 
-Open (each with its figure in signoff/pending where a check fails):
-- Quadrant detailed routing, GDS and whole sign-off run (run 27).
-- Quadrant setup at the AXI clock gate's enable, -17.5 ps at global route:
-  the gate stands at the root while its enable register follows the
-  register tree, whose latency the trial-route padding raised by 100 ps
-  (runs/quad_clock_plan.rst).
-- The quadrant was balanced against the tile's views from its clock-tree
-  stage; sign-off times it with the views of the routed tile.
-- Flat timing and flat clock balance of the routed pair (scripts/flat_timing,
-  scripts/figures), and the project's own scripts on the routed databases.
+Open (each with its figure in signoff/pending):
+- Quadrant routing and LVS: M6 shorts over image RAM 0 from its new M6
+  straps, and M5 spacing in the row gaps at W2 and W3.
+- Quadrant supply grid: the first row's VSS rail on the die's edge has no
+  via, and the east half's ground is apart from the top's.
+- The east clusters end 16 nm beyond the die.
+- Quadrant timing: the quadrant must be built again on the routed tile's
+  views (hold -79.6 ps at tile inputs); the hold buffers of the east tile
+  to east cluster nets stand far from their rowless channel (setup
+  -282.7 ps, and the slew misses); port skew of the north link registers
+  and clock slew at some register trees.
+- Quadrant static IR, 2.08% at peak against 2.0% by sign-off.
+- Flat timing of the routed pair (scripts/flat_timing) and the flat clock
+  figures (scripts/figures).
 
 ## Using it
 
