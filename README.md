@@ -49,7 +49,9 @@ runs/signoff_mnr_quad.txt). The bench figures come from commit a44cd52.
 | Tile throughput | 128 bits a cycle | 128 | tile bench, workload |
 | Quadrant throughput | 1,024 bits a cycle | 1,024 | quadrant bench, workload |
 | Hop latency | 3 cycles at most | 3 (2 pin to pin through a bypassed port) | both benches, workload |
-| SLVT share per level | at most 25% | 0% (LVT and RVT only) | flow settings |
+| SLVT share per level | at most 25% | 0% at both levels | scripts/figures, runs 22 and 27 |
+| Flat timing of the routed pair | no negative slack | setup -307 ps (tile E0 to cluster E0; -267 ps on the west config bus into W3's tables), hold -96 ps (north link registers into E3) | scripts/flat_timing, runs 22 and 27 |
+| Flat clock balance | skew at all registers | 169 ps over all registers at the slow corner; neighbouring tile rows within 37 ps | scripts/figures, runs 22 and 27 |
 | Scan shift | every chain flushed, east on and off | pass on the routed netlists | scripts/scan_shift, runs 22 and 27 |
 | Four-state reset and power cycle | no control output unknown after reset | pass on the routed netlists | scripts/reset_x, scripts/power_cycle, runs 22 and 27 |
 
@@ -69,7 +71,7 @@ Closed:
   from the routed database one corner a session. Outline 53.24 x 155.52 um,
   4,004 um2 of cells.
 - The quadrant to GDS and a whole sign-off run in all three modes (run 27);
-  the project's scan, reset, power-cycle and IR scripts pass on it.
+  the project's scan, reset, power-cycle, IR and figures scripts pass on it.
 
 Open (each with its figure in signoff/pending):
 - Quadrant routing and LVS: M6 shorts over image RAM 0 from its new M6
@@ -83,8 +85,10 @@ Open (each with its figure in signoff/pending):
   -282.7 ps, and the slew misses); port skew of the north link registers
   and clock slew at some register trees.
 - Quadrant static IR, 2.08% at peak against 2.0% by sign-off.
-- Flat timing of the routed pair (scripts/flat_timing) and the flat clock
-  figures (scripts/figures).
+- Flat timing of the routed pair (scripts/flat_timing): the same east tile
+  to cluster and north link paths as sign-off, and the west config bus into
+  tile W3's tables (-267 ps), which the tile's view does not show at the
+  quadrant.
 
 ## Using it
 
