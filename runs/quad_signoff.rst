@@ -106,12 +106,30 @@ The worst VDD node lies between image RAMs 0 and 1; VDD_SW reads 1.95%, and
 VSS was not solved, since it is not in one piece. scripts/ir_maps on the
 same database reads 1.93% for VDD and 1.56% for VDD_SW at peak.
 
+DRC
+---
+
+The deck ran on 588 windows of 10 um, a fifth of the die, in 75 minutes:
+
+::
+
+  fail rule/V6.S.1-2-3: 33772 of 'Min. spacing between V6 : 45nm' ... (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+  fail rule/M6.W.2: 491 of 'Max. vertical width of M6 : 640nm' at (200.29, 47.00) ...
+  fail rule/M6.W.3: 74 of 'M6 vertical width may not be an even integer multiple of its minimum width' ...
+
+The V6 markers lie all over the die, in the via stacks from the M5 straps
+to M8 and in the M6 to M7 connections of the macro grids, for which the
+grid script gives no cut pitch on the stacks. The M6 width markers lie at
+the upper edge of the image RAMs, where their new M6 straps merge with the
+stacks' landing pads. The remaining markers are the router's faults above.
+
 What passed
 -----------
 
 Lock, design, size, equivalence, RTL comparison, bench, gate-level
 simulation, coverage, mutants, crossings, corners, parasitics, placement,
-power, constraints, exceptions and SDC passed. The structure check failed
+power, constraints, exceptions, SDC, levels (the tile's passing run) and
+goals passed. The structure check failed
 on the constant bit 0 of ``s_axi_bresp`` and ``s_axi_rresp`` and on the
 unread address bits [1:0], all as specified; the configuration lists them
 since this run.

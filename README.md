@@ -40,7 +40,7 @@ runs/signoff_mnr_quad.txt). The bench figures come from commit a44cd52.
 | Tile routing, DRC, LVS | clean | clean | sign-off, run 22 |
 | Tile static IR | 0.4% at peak | 0.31% (11.5 mW on the workload) | sign-off, run 22 |
 | Quadrant routing | clean | 41 router violations (M6 shorts over image RAM 0, M5 spacing in two row gaps) | sign-off, run 27 |
-| Quadrant DRC / LVS | clean | DRC: see runs/signoff_mnr_quad.txt; LVS: 5 shorts, VSS open at the first row | sign-off, run 27 |
+| Quadrant DRC / LVS | clean | DRC: 34,352 markers on a fifth of the die, 33,772 of them V6 spacing in the grid's via stacks; LVS: 5 shorts, VSS open at the first row | sign-off, run 27 |
 | Quadrant setup, slow corner | 0.943 ns, no negative slack | -282.7 ps (east tile outputs to the east clusters) | sign-off, run 27 |
 | Quadrant hold, fast corner | no negative slack | -79.6 ps (tile inputs, against the routed tile's views) | sign-off, run 27 |
 | Quadrant clock structure | balanced branches at both corners | 45 ps spread (slow), 72 ps (fast) on a trial route; port skew 55.9 ps against 47.2 ps | runs/quad_clock_plan.rst, sign-off, run 27 |
@@ -77,7 +77,8 @@ Open (each with its figure in signoff/pending):
 - Quadrant routing and LVS: M6 shorts over image RAM 0 from its new M6
   straps, and M5 spacing in the row gaps at W2 and W3.
 - Quadrant supply grid: the first row's VSS rail on the die's edge has no
-  via, and the east half's ground is apart from the top's.
+  via, the east half's ground is apart from the top's, and the grid's via
+  stacks break V6 spacing (DRC).
 - The east clusters end 16 nm beyond the die.
 - Quadrant timing: the quadrant must be built again on the routed tile's
   views (hold -79.6 ps at tile inputs); the hold buffers of the east tile
