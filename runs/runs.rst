@@ -44,4 +44,4 @@ The runs are listed below.
    "24", "quad", "west spine in the channel east of the tiles, trunks every 80 um", "clock tree, stopped (same 180 ps step)", "-", "-", "-", "-", "-", "-", "quad_clock_plan.rst"
    "25", "quad", "west spine in the channel west of the tiles", "global route, stopped (AXI gate enable)", "-97.5", "-", "-", "0", "-", "-", "quad_clock_plan.rst"
    "26", "quad", "east cluster leaves at the row gap, pads ahead of both gates", "global route, stopped by GRT-0232 in hold repair of the AXI read data", "-", "-", "-131", "-", "-", "-", "quad_clock_plan.rst"
-   "27", "quad", "clk_axi pads behind its gate", "GDS and sign-off run, SIGNOFF FAIL (global route: -17.5 ps setup at the AXI gate's enable, +8.1 ps hold)", "-282.7", "-2,408", "-79.6", "0", "41", "-", "quad_signoff.rst"
+   "27", "quad", "clk_axi pads behind its gate", "GDS and sign-off run, SIGNOFF FAIL (global route: -17.5 ps setup at the AXI gate's enable, +8.1 ps hold)", "-282.7", "-2,408", "-79.6", "0", "41", "777", "quad_signoff.rst"
