@@ -66,3 +66,9 @@ min    = 1024
 [[goal]]
 figure = "bench_hop_latency_cycles"
 max    = 3
+
+# outline at RTL freeze: five macro columns at the 160 um cluster pitch,
+# 420 um wide, four tile rows over a 50 um south band
+[[goal]]
+figure = "die_area_um2"
+max    = 293000

@@ -33,3 +33,8 @@ min    = 128
 [[goal]]
 figure = "bench_hop_latency_cycles"
 max    = 3
+
+# outline at RTL freeze: 53.24 x 155.52 um, the 3:1 strip at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 8300
