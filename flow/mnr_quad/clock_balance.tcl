@@ -19,6 +19,22 @@ set db [ord::get_db]
 set ::pad_master [$db findMaster BUFx2_ASAP7_75t_R]
 # Delay of one pad buffer at the slow and fast corners
 set ::pad_delay {slow 30.0 fast 15.5}
+
+# The clusters are clocked ahead of the tiles' registers. With one arrival
+# everywhere, a tile output reaches a cluster input with little more than
+# the tile's clock-to-output against the hold uncertainty, and the flow
+# repaired hold there (run 27). The lead is taken from the setup of the
+# same paths, which have over 200 ps at the slow corner.
+set ::cluster_lead {slow 60.0 fast 35.0}
+
+# Global-route parasitics put the north strip's registers, at the far end
+# of the west spine, 37 ps (slow) and 26 ps (fast) later against the other
+# branches than sign-off's extraction did in run 27, where they missed
+# their port skew by 9 ps. Their measured times are corrected by that much.
+set ::route_correction {
+  clock_regs_north      {slow 37.0 fast 26.0}
+  clock_regs_north_east {slow 37.0 fast 26.0}
+}
 set ::pad_count 0
 foreach inst [$block getInsts] {
   if {[regexp {^clock_pad_([0-9]+)$} [$inst getName] -> index] && $index >= $::pad_count} {
@@ -81,7 +97,7 @@ if {[info exists ::ram_pins] && [llength $::ram_pins] > 0} {
 set ::heads [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^clock_(south_root|regs_row[0-9]|regs_north|leaf_u_.*)$} $name]} {
+  if {[regexp {^clock_(south_root|regs_row[0-9](_east)?|regs_north(_east)?|leaf_u_.*)$} $name]} {
     dict set ::heads $name $inst
   } elseif {[string match *u_axi_gate.u_cell $name]} {
     dict set ::heads axi $inst
@@ -225,7 +241,11 @@ proc measure {parasitics} {
   set result [dict create]
   dict for {branch count} $counts {
     foreach corner {slow fast} {
-      dict set result $branch $corner [expr {[dict get $sums $branch $corner] / $count}]
+      set time [expr {[dict get $sums $branch $corner] / $count}]
+      if {$parasitics eq "global_routing" && [dict exists $::route_correction $branch]} {
+        set time [expr {$time - [dict get $::route_correction $branch $corner]}]
+      }
+      dict set result $branch $corner $time
     }
   }
   return $result
@@ -334,7 +354,13 @@ proc balance_branches {parasitics rounds} {
   for {set round 0} {$round < $rounds} {incr round} {
     set counts [dict create]
     dict for {branch time} $times {
-      dict set counts $branch [pad_count_for [expr {[dict get $targets slow] - [dict get $time slow]}] [expr {[dict get $targets fast] - [dict get $time fast]}]]
+      set lead {slow 0.0 fast 0.0}
+      if {[string match clock_leaf_u_cluster_* $branch]} {
+        set lead $::cluster_lead
+      }
+      set short_slow [expr {[dict get $targets slow] - [dict get $lead slow] - [dict get $time slow]}]
+      set short_fast [expr {[dict get $targets fast] - [dict get $lead fast] - [dict get $time fast]}]
+      dict set counts $branch [pad_count_for $short_slow $short_fast]
     }
     # Each clock gate's enable register sits on the register tree, so a
     # gate at the root leaves the enable the cycle less that tree's

@@ -12,11 +12,11 @@
 # beside the tile's clock pin (west), or in the VDD channel west of the
 # east tiles (east, behind the east gate, since the east column has no top
 # cells). A node drives the next node, one leaf buffer for each macro
-# clock pin of its row, and, on the west spine, a leaf for the top's
-# registers that sit near that row. A fifth west node in the north strip
-# clocks the next-quadrant registers. The tree builder builds only the
-# register trees and the clk_axi tree, and clock_balance.tcl pads every
-# branch to one arrival after it.
+# clock pin of its row, and, on the west spine, the heads of the trees of
+# the top's registers that sit near that row. A fifth west node in the
+# north strip clocks the next-quadrant registers. The tree builder builds
+# only the register trees and the clk_axi tree, and clock_balance.tcl pads
+# every branch to one arrival after it.
 
 # Clock nets are routed on M5 to M7, where long runs cost least; M6 stands
 # for that mix in the estimates.
@@ -179,8 +179,8 @@ if {[dict size $macro_pins] != 20 || [llength $::ram_pins] != 5} {
 # about 80 um apart, so that a segment sent around a crowded stretch of
 # channel stays short. At a row's south edge a row driver beside the
 # trunk drives one leaf buffer per macro clock pin of the row (the tile
-# and the clusters that face it) and, on the west spine, the leaf of the
-# row's register tree. A last west trunk buffer in the north strip drives
+# and the clusters that face it) and, on the west spine, the heads of the
+# row's register trees. A last west trunk buffer in the north strip drives
 # the north strip's registers.
 set ::leaf_pins [dict create]
 set row_nets [dict create]
@@ -233,44 +233,74 @@ foreach side {west east} {
       dict set ::leaf_pins $cluster$row $leaf
     }
     if {$side eq "west"} {
-      set row_net [clock_buffer clock_regs_row$row $::leaf_master $driver [expr {$trunk_x + 0.8}] $node_y]
-      dict set row_nets $row [list $node_y $row_net]
+      dict set row_nets $row [list $node_y $driver]
     }
   }
   if {$side eq "west"} {
     set north_y [expr {$die_top - 3.0}]
     set node [clock_buffer clock_spine_west_north $::spine_master $trunk $trunk_x $north_y]
-    set row_net [clock_buffer clock_regs_north $::leaf_master $node [expr {$trunk_x + 0.8}] $north_y]
-    dict set row_nets 4 [list $north_y $row_net]
+    dict set row_nets 4 [list $north_y $node]
   }
 }
 
 # ---------------------------------------------------------------------------
 # Register trees
 # ---------------------------------------------------------------------------
-# A register in the south band stays on the south tree; one above it joins
-# the tree of the nearest spine node.
+# A register in the south band stays on the south tree. One above it
+# belongs to the nearest spine node and to its side of the middle cluster
+# column: the channel east of the west tiles and the clamps' channel west
+# of the east tiles lie 100 um apart, and one tree over both gave its leaf
+# nets 127 ps of clock slew at the typical corner (run 27). Each group gets
+# its own head buffer at its centre, fed by the row driver of its node.
 set south_top [expr {[lindex [dict get $row_nets 0] 0] + 2.2}]
+set middle_box [[find_one u_cluster_middle0] getBBox]
+set split_x [expr {([$middle_box xMin] + [$middle_box xMax]) / 2.0 / $::dbu}]
 set counts [dict create south 0]
+set groups [dict create]
 set ::register_group [dict create]
 foreach iterm $register_pins {
   lassign [pin_point $iterm] x y
-  set net $south_net
-  set key south
-  if {$y > $south_top} {
-    set best 1e9
-    dict for {row entry} $row_nets {
-      lassign $entry node_y row_net
-      if {abs($y - $node_y) < $best} {
-        set best [expr {abs($y - $node_y)}]
-        set net $row_net
-        set key $row
-      }
+  if {$y <= $south_top} {
+    $iterm connect $south_net
+    dict incr counts south
+    dict set ::register_group [[$iterm getInst] getName] south
+    continue
+  }
+  set best 1e9
+  dict for {row entry} $row_nets {
+    set node_y [lindex $entry 0]
+    if {abs($y - $node_y) < $best} {
+      set best [expr {abs($y - $node_y)}]
+      set key $row
     }
   }
-  $iterm connect $net
-  dict incr counts $key
-  dict set ::register_group [[$iterm getInst] getName] $key
+  set side [expr {$x < $split_x ? "west" : "east"}]
+  dict lappend groups [list $key $side] $iterm
+  dict incr counts $key$side
+  dict set ::register_group [[$iterm getInst] getName] $key$side
+}
+
+set head_nets [dict create]
+dict for {group iterms} $groups {
+  lassign $group key side
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_point $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set name [expr {$key == 4 ? "clock_regs_north" : "clock_regs_row$key"}]
+  if {$side eq "east"} {
+    append name _east
+  }
+  set driver [lindex [dict get $row_nets $key] 1]
+  set head_net [clock_buffer $name $::leaf_master $driver \
+    [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+  foreach iterm $iterms {
+    $iterm connect $head_net
+  }
+  dict set head_nets $name $head_net
 }
 puts "clock_plan: root at x [format %.2f $root_x] um, [dict size $::leaf_pins] macro leaves, registers by tree: $counts"
 
@@ -280,15 +310,8 @@ puts "clock_plan: root at x [format %.2f $root_x] um, [dict size $::leaf_pins] m
 set axi_net [[$axi_gate findITerm GCLK] getNet]
 set tree_nets [list [$south_net getName] [$axi_net getName]]
 set ::register_heads [dict create south clock_south_root]
-dict for {row entry} $row_nets {
-  set row_net [lindex $entry 1]
-  set leaf [net_driver $row_net]
-  if {[dict exists $counts $row]} {
-    lappend tree_nets [$row_net getName]
-    dict set ::register_heads $row [$leaf getName]
-  } else {
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $row_net
-  }
+dict for {name head_net} $head_nets {
+  lappend tree_nets [$head_net getName]
+  dict set ::register_heads $name $name
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets]

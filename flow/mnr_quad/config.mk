@@ -54,6 +54,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/mnr_quad/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/mnr_quad/io.tcl
 export TAPCELL_TCL       = $(PROJECT_DIR)/flow/mnr_quad/tapcell.tcl
 export PDN_TCL           = $(PROJECT_DIR)/flow/mnr_quad/pdn.tcl
+export POST_PDN_TCL      = $(PROJECT_DIR)/flow/mnr_quad/pdn_join.tcl
 # The stock macro placer still runs after the script; it must see the
 # channels as free and leave the locked macros where they are.
 export MACRO_PLACE_HALO  = 0.5 0.5

@@ -16,8 +16,12 @@ set row_gap 4.0
 set ram_x 166.0
 set ram_pitch 17.0
 
-# Macro origins sit on the 0.048 um track grid of M4 and M5, so that pins
-# of neighbouring macros line up with each other and with the top's tracks.
+# Macro rows start on the 0.048 um grid of the M4 tracks, so that the
+# tiles' and clusters' side pins line up with each other and with the
+# top's tracks. Columns stand at exact multiples of the cluster pitch with
+# four equal channels: 160 um is no multiple of the M5 pitch, so no x grid
+# can hold both tile columns on the top's M5 tracks, and the tiles' south
+# and north pins are reached off track.
 proc snap {value} {
   return [expr {round($value / 0.048) * 0.048}]
 }
@@ -25,7 +29,7 @@ proc snap {value} {
 proc place {inst x y orient} {
   global dbu
   $inst setOrient $orient
-  $inst setLocation [expr {round([snap $x] * $dbu)}] [expr {round([snap $y] * $dbu)}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round([snap $y] * $dbu)}]
   $inst setPlacementStatus LOCKED
 }
 
@@ -65,7 +69,7 @@ foreach inst [$block getInsts] {
   } elseif {$master eq "fakeram7_256x32" && [regexp {u_ram([0-4])$} $name -> index]} {
     # Flush with the south edge: a strip below the RAMs would be too thin
     # for the M5 straps of the grid.
-    place $inst [expr {$ram_x + $index * $ram_pitch}] 0 R0
+    place $inst [snap [expr {$ram_x + $index * $ram_pitch}]] 0 R0
     incr placed
   }
 }
@@ -82,7 +86,7 @@ puts "macro_place: $placed macros placed, channels [format %.3f $channel] um"
 # form the VDD_SW region. It is made 0.7 um taller at each end, so that its
 # edge does not fall on a row edge of the grid. No top standard cell may
 # sit in it, so its channel and gaps are blocked; the macros block the rest.
-set east_left [snap [expr {$cluster_pitch + $cluster_width + $channel}]]
+set east_left [expr {$cluster_pitch + $cluster_width + $channel}]
 set east_bottom [snap $south_band]
 set east_top [expr {[snap [expr {$south_band + 3 * $row_pitch}]] + $tile_height}]
 set die [$block getDieArea]

@@ -47,7 +47,10 @@ add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offs
 add_pdn_stripe -grid top -layer M9 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M8}
+# pdngen's own via arrays put V6 cuts 34 nm apart, against 45 nm in the
+# rules (33,772 V6 markers in run 27), so every stack through V6 gets a
+# cut pitch of 78 nm.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ---------------------------------------------------------------------------
@@ -88,16 +91,12 @@ define_pdn_grid -name clusters_east -macro \
 add_pdn_connect -grid clusters_east -layers {M7 M8}
 
 # ---------------------------------------------------------------------------
-# Image RAMs: M5 to M7 straps over their M4 supply pins
+# Image RAMs: M5 straps over their M4 supply pins
 # ---------------------------------------------------------------------------
-# With M5 straps alone, each RAM reached M8 through 16 single-cut via
-# stacks, and the drop at the RAMs was the quadrant's worst (3.0% at peak).
-# M6 and M7 straps over each RAM spread the current over many more cuts.
+# Dense M5 straps give each RAM many via stacks to M8. M6 and M7 straps
+# over the RAMs (run 27) took 0.07 points off the drop but crowded the
+# wiring of the RAMs' pins into M6 shorts, so they were dropped.
 define_pdn_grid -name rams -macro -cells fakeram7_256x32 -voltage_domains CORE -halo {1 1 1 1}
 add_pdn_stripe -grid rams -layer M5 -width 0.120 -spacing 0.072 -pitch 1.0 -offset 0.5
-add_pdn_stripe -grid rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid rams -layer M7 -width 0.544 -spacing 0.160 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid rams -layers {M4 M5}
-add_pdn_connect -grid rams -layers {M5 M6}
-add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid rams -layers {M7 M8}
+add_pdn_connect -grid rams -layers {M5 M8} -cut_pitch {0.078 0.078}

@@ -7,6 +7,23 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------------
+# No rows on the die's edge
+# ---------------------------------------------------------------------------
+# pdngen leaves out the vias of a rail on the die's edge, which would stand
+# half outside it, so the cells of the first and last rows lost their
+# ground (run 27). The core keeps its outline and those rows are removed.
+set die [$block getDieArea]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "tapcell: $removed rows on the die's edge removed"
+
+# ---------------------------------------------------------------------------
 # Rows end at the east region
 # ---------------------------------------------------------------------------
 # The east region carries no top standard cells, so the rows that cross it
