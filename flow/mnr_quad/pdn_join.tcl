@@ -49,3 +49,83 @@ if {$joined < 50} {
   utl::error FLW 921 "pdn_join: $joined VSS joints between the top and east grids, expected at least 50"
 }
 puts "pdn_join: $joined M8 joints between the top's and the east region's VSS"
+
+# ---------------------------------------------------------------------------
+# Repair straps in the row gaps
+# ---------------------------------------------------------------------------
+# Where a 4 um row gap holds no M8 strap of a net, pdngen adds a thin one
+# for it, as close as 0.13 um to the next tile's edge, with a via stack at
+# the end of every M5 strap below. Those stacks stood beside the tiles'
+# link and config pins and broke M5 spacing there in run 27. The rails of
+# a gap run across the whole quadrant and meet the M5 straps of every
+# channel, so these straps and their stacks are taken out again.
+set die [$block getDieArea]
+set south_band_top [expr {50 * $dbu}]
+set bands {}
+foreach net [list $vss [$block findNet VDD]] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDY] < $dbu
+          && [$box xMin] == [$die xMin] && [$box yMin] > $south_band_top} {
+        lappend bands [list $net [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+
+set removed 0
+foreach band $bands {
+  lassign $band net low high
+  set doomed {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box yMin] < $low - 50 || [$box yMax] > $high + 50} {
+        continue
+      }
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$box getTechVia]
+        }
+        set bottom [[expr {[$box getBlockVia] ne "NULL" ? [[$via getViaParams] getBottomLayer] : [$via getBottomLayer]}] getName]
+        if {$bottom in {M5 M6 M7 M8}} {
+          lappend doomed $box
+        }
+      } elseif {[[$box getTechLayer] getName] in {M6 M7 M8}} {
+        lappend doomed $box
+      }
+    }
+  }
+  foreach box $doomed {
+    odb::dbSBox_destroy $box
+    incr removed
+  }
+
+  # pdngen made a pin of each strap's end on the die's edge. A pin holds
+  # many shapes, so it is made again without those.
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      set dropped 0
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $m8 && [$box yMin] >= $low && [$box yMax] <= $high} {
+          incr dropped
+        } else {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      if {$dropped == 0} {
+        continue
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $kept {
+        odb::dbBox_create $bpin {*}$shape
+      }
+      $bpin setPlacementStatus $status
+      incr removed $dropped
+    }
+  }
+}
+puts "pdn_join: [llength $bands] repair straps in row gaps removed, $removed shapes"
