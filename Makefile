@@ -162,3 +162,20 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)/mnr_tile $(BUILD)/mnr_quad $(BUILD)/signoff
+
+# ---------------------------------------------------------------------------
+# Hand-off
+# ---------------------------------------------------------------------------
+# GDS, abstracts, timing views, netlists, parasitics, constraints and power
+# intent of both levels, with the cluster views and a manifest. The
+# databases are read where they lie, and nothing is written beside them.
+TILE_RESULTS    ?= $(TILE_WORK)/results/asap7/mnr_tile/base
+QUAD_RESULTS    ?= $(QUAD_WORK)/results/asap7/mnr_quad/base
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_THREADS ?= 4
+
+.PHONY: handoff
+
+handoff:
+	python3 scripts/handoff/handoff.py --tile-results $(TILE_RESULTS) --tile-views $(TILE_VIEWS) \
+	    --quad-results $(QUAD_RESULTS) --out $(HANDOFF_DIR) --threads $(HANDOFF_THREADS)

@@ -1,0 +1,316 @@
+.. ===========================================================================
+.. integration.rst   Quadrant integration notes and hand-off
+.. ===========================================================================
+
+==============================
+levanger-mnr integration notes
+==============================
+
+1. Design
+=========
+
+levanger-mnr is one quadrant of the net mesh of a logic-emulation processor,
+and a die holds four of them. The quadrant top ``mnr_quad`` contains eight
+router tiles ``mnr_tile``, twelve processor clusters as black boxes and five
+fakeram7_256x32 image RAMs. It runs at 1.06 GHz in ASAP7. The tile is
+hardened once and placed eight times, and the quadrant is hardened around
+the tiles. The west half and the top logic run on VDD, and the east tiles and
+east clusters run on VDD_SW, a rail that the board removes while the job
+fits the west half. Ports and registers are specified in the interface
+specification.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The quadrant is 420.00 x 694.17 um. Its macros stand in five columns at a
+160 um pitch, which are from west to east the west clusters, west tiles,
+middle clusters, east tiles and east clusters. The 100 x 155.52 um clusters
+stand at x = 0, 160 and 320 um, the east ones mirrored (MY) so that their
+pins face the east tiles. Each 53.24 x 155.52 um tile has a channel of about
+3.38 um to the cluster on each side. The other parts of the outline are
+listed below.
+
+============  ==========================================  ===============================
+Part          Place and size                              Holds
+============  ==========================================  ===============================
+South band    y = 0 to 50 um                              image RAMs, AXI slave, control
+                                                          logic, column link registers
+Macro rows    four rows of 155.52 um at y = 50.016,       tiles and clusters
+              209.52, 369.024 and 528.576 um
+North strip   10.09 um above row 3                        next-quadrant link registers
+                                                          and clamps
+Image RAMs    8.36 x 42 um at x = 166 + 17 k um, y = 0    fakeram7_256x32, k = 0 to 4
+East region   x = 263.38 um to the east edge, over the    east tiles and clusters
+              rows and 0.7 um beyond, 156.62 x 635.48 um  (VDD_SW)
+============  ==========================================  ===============================
+
+The row gaps are 4 um. Top signal wires use M1 to M7 and cross the tiles and
+clusters only on M7, and M8 and M9 carry the supply mesh.
+
+2.2 Pins
+--------
+
+Every port pin is on M5 at a 0.480 um pitch, 0.024 x 0.240 um, with its
+centre 0.120 um inside the die edge and on the track grid at 0.012 + 0.048 n
+um. The west and east edges carry no pins. The pin groups are listed below
+in order along each edge, with the x position of their first pin.
+
+=====  =================================  =====================================================
+Edge   First pin x                        Ports
+=====  =================================  =====================================================
+south  20 um                              power_off_request, power_good, power_off_ack, scan_en,
+                                          scan_in_west, scan_out_west, scan_in_top, scan_out_top
+south  100 um                             s_axi_aw*, s_axi_w*, s_axi_b*
+south  140 um                             rst_axi_n, rst_core_n, clk_core, axi_phase, sync_in
+south  254 um                             s_axi_ar*, s_axi_r*
+south  300 um                             scan_in_east, scan_out_east
+north  8 um east of W3's west edge        next_west_in and next_west_out, alternating by bit
+north  8 um east of E3's west edge        next_east_in and next_east_out, alternating by bit
+=====  =================================  =====================================================
+
+3. Clocks
+=========
+
+All clocks of the quadrant come from the input ``clk_core``, as listed below.
+
+===============  ===================================================  =========
+Clock            Source                                               Period
+===============  ===================================================  =========
+clk_core         port clk_core                                        0.943 ns
+clk_axi          clock gate on clk_core, enabled by the registered    1.886 ns
+                 axi_phase input
+east clock       clock gate on clk_core, enabled by the power         0.943 ns
+                 controller
+shift clock      port clk_core in scan_shift                          10.0 ns
+===============  ===================================================  =========
+
+``clk_axi`` rises on every second rising edge of ``clk_core`` and is high for
+half a ``clk_core`` period. The AXI master drives ``axi_phase`` high in each
+``clk_core`` cycle that begins with a rising edge of its own ``clk_axi``, so
+the quadrant's ``clk_axi`` rises on the same edges as the master's.
+``axi_phase`` is a synchronous input of ``clk_core``. The divider has no
+reset, and in scan shift ``scan_en`` holds its gate open.
+
+``sync_in`` is the die-wide start pulse. The die must drive it to all four
+quadrants with equal latency, so that the four quadrants share slot 0. A
+start is armed over AXI and taken on the next rising edge of ``sync_in``. If
+``sync_in`` is first high in cycle e, slot 0 of every tile that it starts
+falls in cycle e+5.
+
+4. Resets
+=========
+
+``rst_core_n`` and ``rst_axi_n`` are active low, asserted and released
+asynchronously, and each passes a two-register synchronizer of its own domain.
+Each must be held low for at least three cycles of its domain's clock, and
+``clk_core`` must run during reset because every flop has a synchronous reset
+or none. A core reset drops the AXI ready outputs within 3 ``clk_core`` cycles
+of the synchronized request. The core logic enters reset 5 cycles after the
+request and leaves it 5 cycles after the request ends, and the ready outputs
+return only after that. A core reset also returns the east half to the removed
+state (section 5). An AXI reset resets only the slave and its registers.
+
+5. Power handshake
+==================
+
+The board removes and restores VDD_SW through three ports, listed below.
+``power_off_request`` and ``power_good`` pass two-register synchronizers, and
+``power_off_ack`` comes from a register.
+
+=================  ====  ==========================================================
+Port               Dir   Function
+=================  ====  ==========================================================
+power_off_request  in    1 asks for the removal of VDD_SW
+power_good         in    1 while VDD_SW is within range
+power_off_ack      out   1 while the east half is clamped, stopped and held in reset
+=================  ====  ==========================================================
+
+Removal starts when ``power_off_request`` rises or ``power_good`` falls. The
+clamp enable is set in the first cycle of the removal and the clamps close in
+the second, four cycles after the change at the pin. The east clock stops in
+the third cycle, the east reset is asserted in the fourth, and
+``power_off_ack`` rises in the fifth. The board may remove VDD_SW only while
+``power_off_ack`` is 1, and must hold ``power_off_request`` high until it has
+restored the rail.
+
+A restore starts from the removed state once ``power_good`` is high and
+``power_off_request`` is low, both as levels after synchronization.
+``power_off_ack`` falls and the east clock runs with the east reset held for
+16 cycles. The east reset is then released for 4 cycles, the east tables are
+reloaded from the image RAM once software has set ``IMAGE_COMPLETE``, and the
+clamps open one cycle after the controller enters the on state. A removal
+request or a fall of ``power_good`` during a restore starts a removal at
+once. The states and their codes, which STATUS shows, are given in the
+interface specification, section 3.7.
+
+6. Supplies and bumps
+=====================
+
+The quadrant has the supply nets VDD, VDD_SW and VSS. The board switches
+VDD_SW, and the quadrant holds no power switch. Both rails are 0.7 V in the
+supply states of the UPF, so no level shifter is needed. VSS is common to
+both domains and joined in metal, and VDD_SW has a separate M8 and M9 mesh
+over the east region.
+
+The bumps lie on a 50 um grid from (25, 25) um, with supply and ground
+alternating like a checkerboard. Each bump feeds the M9 straps of its net
+under its 16 um pad. Of the eight bump columns, the three over the east
+region carry VDD_SW and VSS, and the others VDD and VSS. Each cluster draws
+30 mW at peak, spread evenly over its supply pins. The quadrant's share of
+the static drop is 2.0% at peak power.
+
+7. Power intent
+===============
+
+The UPF (power/mnr_quad.upf) defines the domains below.
+
+=======  ===========  ================================================================
+Domain   Supplies     Elements
+=======  ===========  ================================================================
+PD_TOP   VDD, VSS     top logic, image RAMs, clamps, west tiles, west and middle
+                      clusters
+PD_EAST  VDD_SW, VSS  u_tile_e0 to u_tile_e3, u_cluster_east0 to u_cluster_east3
+=======  ===========  ================================================================
+
+The isolation strategy ``iso_east`` names the 200 clamps of the RTL, one AND
+cell (AND2x2_ASAP7_75t_R) a bit in VDD rows, which give 0 while ``clamp_n``
+is low. They hold the west_out of the east tiles into the middle clusters
+(128 bits), E0 south_out into the link register beside W0 (32), E3 north_out
+to next_east_out (32) and E3 scan_out to scan_out_east (8). No further
+isolation cell is inserted, and signals from VDD into the east half need
+none. The power state table has the states east_on and east_off. OpenROAD's
+reader skips the supply part of the UPF, which readers with the full command
+set take.
+
+8. Scan
+=======
+
+Every tile flop is a scan flop (SDFH), and each stage inverts the shifted
+bit. The quadrant's chains are listed below, and shift at 100 MHz.
+
+===========================  ======  ================================  ==================  ===========
+Ports                        Chains  Path                              Length              Clock
+===========================  ======  ================================  ==================  ===========
+scan_in_west, scan_out_west  8       chain i of W0 to W3 in series     about 2,640 flops   clk_core
+scan_in_east, scan_out_east  8       chain i of E0 to E3, then a       about 2,640 flops   east clock
+                                     clamp
+scan_in_top, scan_out_top    2       the top's scan registers, cut     set by placement    clk_core
+                                     into two groups by x
+===========================  ======  ================================  ==================  ===========
+
+A column chain shifts in about 26 us. The power controller, the control
+stages and the synchronizers, 57 registers in all, are kept off the chains
+and hold their value while ``scan_en`` is 1. The east chains shift only while
+the power controller runs the east clock, and ``scan_out_east`` is 0 outside
+the on state. ``scan_out_west`` and ``scan_out_east`` are 0 while ``scan_en``
+is 0, and ``scan_out_top`` carries its last flop.
+
+9. Timing at the ports
+======================
+
+The constraints have three modes, functional, east_off (clamps closed) and
+scan_shift (10 ns, ``scan_en`` held at 1). ``scan_en`` is held at 0 in the
+other two. The port budgets are listed below as time used outside the
+quadrant. They are measured from the mean clock arrival at the quadrant's
+registers, and every minimum delay is 0. Scan ports take half the period of
+the mode.
+
+=====================================  ========  ============  ============  =======
+Ports                                  Clock     Input max     Output max    Load
+=====================================  ========  ============  ============  =======
+s_axi_*                                clk_axi   0.940 ns      0.940 ns      3 fF
+next_west_*, next_east_*               clk_core  0.425 ns      0.425 ns      5 fF
+axi_phase, sync_in                     clk_core  0.425 ns
+scan_in_*, scan_out_*                  clk_core  half          half          3 fF
+rst_*, power_off_request, power_good   none      0.943 ns
+power_off_ack                          none                    0.943 ns      3 fF
+=====================================  ========  ============  ============  =======
+
+Every input is driven by BUFx2_ASAP7_75t_R. The wires of the asynchronous
+ports, from the pin to the first synchronizer stage and from the
+``power_off_ack`` register to the pin, are bounded to one ``clk_core``
+period and have no hold check. Setup is checked at SS, 0.63 V, 100 C, and
+hold at SS and FF, with 30 ps of setup and 10 ps of hold uncertainty and 5%
+on-chip variation. The SDC files source /opt/signoff/sdc.tcl of the sign-off
+installation for the mean clock arrival.
+
+10. Estimates
+=============
+
+The fakeram7_256x32 and cluster views have one typical view that serves every
+corner. Their instances are derated by 10% in the SDC (0.90 early, 1.10
+late), so every timing figure through a RAM or a cluster is an estimate. The
+cluster views hold the budget of 0.375 ns inside the box, and the RAM needs
+50 ps of hold on its inputs. The platform's extraction rules hold one model,
+so the three SPEF files of a level carry the same parasitics.
+
+The simulation models serve netlist simulation. ``cluster_models.v`` drives
+each cluster output from the ``cluster_word`` array of the testbench that the
+BENCH macro names. ``fakeram7_256x32.v`` overwrites the addressed word, where
+the kit's model ORs each write into the old word.
+
+11. Hand-off
+============
+
+11.1 Command
+------------
+
+``make handoff`` collects the hand-off of both levels into build/handoff/. It
+reads the databases where they lie and writes nothing beside them. The
+variables TILE_RESULTS, TILE_VIEWS and QUAD_RESULTS name the results folder
+of the tile, its views and the results folder of the quadrant, and default
+to the build folders of the flow. HANDOFF_DIR moves the output, and each
+session runs on HANDOFF_THREADS threads (4).
+
+The tile's LEF and Liberty come from ``make tile-views``, which must have run
+on the tile database handed off. The SPEF of each level and the quadrant's
+LEF and Liberty are written one corner per openroad session, with the
+platform's extraction rules. The quadrant's Liberty is written from the
+functional constraints without ``set_driving_cell`` and with ``scan_en``
+free, as in the flow. Its session deletes ``clk_axi``, because the model
+writer gives no arcs to the ports of a clock generated inside the level. The
+AXI arcs therefore refer to the ``clk_core`` edges on which ``clk_axi``
+rises, and the die's constraints must give them two periods for setup.
+
+11.2 Contents and manifest
+--------------------------
+
+The hand-off holds the folders below. Files are named after their block,
+with the corner as a suffix (mnr_quad_slow.lib), and the SDC files keep their
+names. Session logs and the SDC copy of the timing view go to work/, which
+is not part of the hand-off.
+
+==========  ====================================================================
+Folder      Files
+==========  ====================================================================
+mnr_tile/   GDS, LEF, netlist and SDC, Liberty and SPEF at three corners
+mnr_quad/   GDS with the tile merged, LEF, netlist, Liberty and SPEF at three
+            corners, the common SDC and three mode files, UPF, RAM model
+clusters/   LEF and Liberty of both cluster views, cluster_models.v
+==========  ====================================================================
+
+The image RAM's LEF and Liberty are the platform's own. The platform has no
+layout for the RAM, so the quadrant's GDS leaves the RAMs empty, like the
+clusters. MANIFEST.tsv has one line for each file, with the columns file,
+level (mnr_tile, mnr_quad or cluster), kind (gds, lef, liberty, netlist,
+spef, sdc, upf or model), sha256 and source. The command checks every input
+first, lists each missing or stale one and stops with a non-zero exit status
+before it writes anything, and a failed session stops it too. The manifest
+is written last, so a hand-off folder without it is incomplete.
+
+12. Open items
+==============
+
+The tile is signed off. The quadrant is not, and a hand-off taken from it
+serves integration trials only. The current misses of the quadrant (routing,
+LVS, supply grid, macro outline, slack, clocks, slew, static IR, DRC) and of
+flat timing of the routed pair are listed with their figures in README.md and
+signoff/pending, which change with each run. The quadrant must also be built
+again on the routed tile's views.
+
+In the quadrant's Liberty the ``max_clock_tree_path`` of ``clk_core`` can
+lie below its ``min_clock_tree_path``, so these figures must not be used to
+balance the die's clock against the quadrant.
