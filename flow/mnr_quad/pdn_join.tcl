@@ -55,18 +55,25 @@ puts "pdn_join: $joined M8 joints between the top's and the east region's VSS"
 # ---------------------------------------------------------------------------
 # Where a 4 um row gap holds no M8 strap of a net, pdngen adds a thin one
 # for it, as close as 0.13 um to the next tile's edge, with a via stack at
-# the end of every M5 strap below. Those stacks stood beside the tiles'
-# link and config pins and broke M5 spacing there in run 27. The rails of
-# a gap run across the whole quadrant and meet the M5 straps of every
-# channel, so these straps and their stacks are taken out again.
-set die [$block getDieArea]
+# the end of every M5 strap below. Over a tile column those stacks stand
+# beside the tile's link and config pins, and broke M5 spacing there in
+# run 27. They are taken out over the tiles and kept over the clusters,
+# which have no pins on those edges, so the gap's rails keep their way up.
 set south_band_top [expr {50 * $dbu}]
+set tile_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mnr_tile"} {
+    set box [$inst getBBox]
+    lappend tile_spans [list [expr {[$box xMin] - $dbu / 5}] [expr {[$box xMax] + $dbu / 5}]]
+  }
+}
+
 set bands {}
 foreach net [list $vss [$block findNet VDD]] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDY] < $dbu
-          && [$box xMin] == [$die xMin] && [$box yMin] > $south_band_top} {
+          && [$box getDX] > 100 * $dbu && [$box yMin] > $south_band_top} {
         lappend bands [list $net [$box yMin] [$box yMax]]
       }
     }
@@ -82,16 +89,26 @@ foreach band $bands {
       if {[$box yMin] < $low - 50 || [$box yMax] > $high + 50} {
         continue
       }
-      if {[$box isVia]} {
-        set via [$box getBlockVia]
-        if {$via eq "NULL"} {
-          set via [$box getTechVia]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set over_tile 0
+      foreach span $tile_spans {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+          set over_tile 1
         }
-        set bottom [[expr {[$box getBlockVia] ne "NULL" ? [[$via getViaParams] getBottomLayer] : [$via getBottomLayer]}] getName]
-        if {$bottom in {M5 M6 M7 M8}} {
+      }
+      if {!$over_tile} {
+        continue
+      }
+      if {[$box isVia]} {
+        if {[$box getBlockVia] ne "NULL"} {
+          set bottom [[[[$box getBlockVia] getViaParams] getBottomLayer] getName]
+        } else {
+          set bottom [[[$box getTechVia] getBottomLayer] getName]
+        }
+        if {$bottom in {M5 M6 M7}} {
           lappend doomed $box
         }
-      } elseif {[[$box getTechLayer] getName] in {M6 M7 M8}} {
+      } elseif {[[$box getTechLayer] getName] in {M6 M7}} {
         lappend doomed $box
       }
     }
@@ -100,32 +117,5 @@ foreach band $bands {
     odb::dbSBox_destroy $box
     incr removed
   }
-
-  # pdngen made a pin of each strap's end on the die's edge. A pin holds
-  # many shapes, so it is made again without those.
-  foreach bterm [$net getBTerms] {
-    foreach bpin [$bterm getBPins] {
-      set kept {}
-      set dropped 0
-      foreach box [$bpin getBoxes] {
-        if {[$box getTechLayer] eq $m8 && [$box yMin] >= $low && [$box yMax] <= $high} {
-          incr dropped
-        } else {
-          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-      if {$dropped == 0} {
-        continue
-      }
-      set status [$bpin getPlacementStatus]
-      odb::dbBPin_destroy $bpin
-      set bpin [odb::dbBPin_create $bterm]
-      foreach shape $kept {
-        odb::dbBox_create $bpin {*}$shape
-      }
-      $bpin setPlacementStatus $status
-      incr removed $dropped
-    }
-  }
 }
-puts "pdn_join: [llength $bands] repair straps in row gaps removed, $removed shapes"
+puts "pdn_join: [llength $bands] repair straps in row gaps, $removed via and fill shapes over the tiles removed"
