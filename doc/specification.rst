@@ -610,33 +610,37 @@ Item          Derivation                                          Value
 ============  ==================================================  ================================
 Cluster       100 um wide, one tile row tall                      100 x 155.52 um
 Column pitch  100 um cluster + a tile and its two channels        160 um
-Channel       (160 - 100 - 53.24) / 2, limit 10 um                3.38 um
+Channel       (160 - 100 - 53.244) / 2, limit 10 um               3.378 um
 Row gap       4 um, row origins on the 0.048 um grid              3.98 to 4.03 um
 Macro rows    4 x 155.52 + 3 x 4                                  634.08 um
 South band    42 um RAM + 8 um to row 0                           50 um
 North strip   link registers and clamps                           about 10 um (10.09 um)
 Quadrant      2 x 160 + 100 wide, 50 + 634.08 + 10.09 tall        420.00 x 694.17 um
-East region   420 - 263.38 wide, rows 0 to 3 + 0.7 um each end    156.62 x 635.48 um
+East region   420 - 263.378 wide, rows 0 to 3 + 0.7 um each end    156.62 x 635.48 um
 Bump columns  420 / 50 across, 156.6 / 50 over the east region    8, of which 3 over the east
 ============  ==================================================  ================================
 
-The macros are placed by ``flow/mnr_quad/macro_place.tcl``, with every origin
-on the 0.048 um grid of M4 and M5, so that pins of neighbouring macros line up
-with each other and with the top's tracks. The placement is listed below.
+The macros are placed by ``flow/mnr_quad/macro_place.tcl``. The clusters stand
+at exact multiples of the 160 um pitch and the tiles in the middle of their
+column, so that all four channels are 3.378 um wide and every macro lies inside
+the die. The row origins are on the 0.048 um grid of M4, so that the side pins
+of tiles and clusters line up with each other and with the top's tracks. The
+160 um pitch is no multiple of the 0.048 um M5 pitch, so no x grid can put both
+tile columns on the top's M5 tracks: the tiles' south and north pins are
+reached 12 nm (west) and 4 nm (east) off track. The placement is listed below.
 
 =================  ======================  ================================  ======
 Macros             x origin (um)           y origin (um)                     Orient
 =================  ======================  ================================  ======
 West clusters      0                       50.016, 209.52, 369.024, 528.576  R0
-West tiles         103.392                 as the clusters                   R0
+West tiles         103.378                 as the clusters                   R0
 Middle clusters    160                     as the clusters                   R0
-East tiles         263.376                 as the clusters                   R0
+East tiles         263.378                 as the clusters                   R0
 East clusters      320                     as the clusters                   MY
 Image RAMs 0 to 4  166 + 17 k, k = 0 to 4  0                                 R0
 =================  ======================  ================================  ======
 
-The east clusters are mirrored so that their pins face the east tiles. Snapping
-the origins to the grid makes the channels 3.36 to 3.39 um wide. The five RAMs
+The east clusters are mirrored so that their pins face the east tiles. The five RAMs
 (8.36 x 42 um each) stand flush on the south edge under the middle cluster
 column, from x = 166 um to 242.4 um with 8.64 um between them, because a strip
 below them would be too thin for the M5 straps of the grid.
@@ -663,7 +667,7 @@ AXI read address and read data                         254 um
 east scan                                              300 um
 =====================================================  ===============
 
-The region EAST (VDD_SW) spans x = 263.38 um to the east edge over the four
+The region EAST (VDD_SW) spans x = 263.378 um to the east edge over the four
 tile rows, reaching 0.7 um beyond them at each end so that its edge does not
 fall on a row edge. It holds the east tiles and east clusters. The channel east
 of the east tiles and the row gaps of the east column are blocked for standard
@@ -720,10 +724,18 @@ VDD_SW             M9      1.500 um  5.0 um     mesh over the east region only
 Tiles              M7      0.544 um  5.4 um     straps over each tile, landing on its M6 pins
                                                 and tied to M8
 Clusters           M7      -         -          the cluster's own M7 supply pins, tied to M8
-Image RAMs         M5      0.120 um  1.0 um     straps over the RAM's M4 supply pins
-Image RAMs         M6      0.288 um  2.16 um    straps over each RAM
-Image RAMs         M7      0.544 um  2.7 um     straps over each RAM, tied to M8
+Image RAMs         M5      0.120 um  1.0 um     straps over the RAM's M4 supply pins, tied to M8
 =================  ======  ========  =========  ==============================================
+
+Every via stack through V6 has a cut pitch of 78 nm, which keeps the V6 cuts
+45 nm apart as the rules require; pdngen's own arrays put them 34 nm apart.
+The top's first and last rows are removed, because pdngen leaves out the vias
+of a rail on the die's edge. VSS is one net in metal: the VDD_SW region's grid
+is built apart by pdngen, and ``flow/mnr_quad/pdn_join.tcl`` joins each of its
+M8 VSS straps to the top grid's at the region's west edge. Where a row gap
+holds no M8 strap of a net, pdngen adds a thin one in the gap. Its via stacks
+over a tile column stood beside the tile's link and config pins and broke M5
+spacing there, so the script removes them and keeps those over the clusters.
 
 The tile and cluster grids of the east column belong to the VDD_SW domain. The
 bumps are at 50 um pitch from (25, 25) um, with supply and ground
@@ -959,7 +971,7 @@ Table writes  config inputs reach the table flops and the   write decode at the 
 Slot start    sync_start must reach eight tiles on one      sync_in from the die, equal register depth to each
               cycle, and four quadrants must share slot 0   tile, repeaters in the VDD channels within the
                                                             0.400 ns budget
-Clamps        clamps sit in 3.38 um channels on cluster     clamp delay inside the 0.538 ns cluster path
+Clamps        clamps sit in 3.378 um channels on cluster     clamp delay inside the 0.538 ns cluster path
               paths                                         budget, clamps and their stages placed beside the
                                                             east tiles' west pins by the seeded placement
 Top timing    control bits and buses cross the whole        control stages beside their loads, top timing

@@ -11,32 +11,19 @@ detailed_placement
 # repair buffer on these nets stands far away and breaks their setup and
 # slew (run 27). With the clusters clocked ahead of the tiles, their hold
 # is met without repair: it is reported here and checked at sign-off.
-set east_nets {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^u_tile_e[0-3]$} [$inst getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    foreach other [$net getITerms] {
-      if {[string match u_cluster_east* [[$other getInst] getName]]} {
-        lappend east_nets [$net getName]
-        break
-      }
-    }
-  }
+set east_nets [get_nets -of_objects [get_pins {u_tile_e*/east_out[*] u_tile_e*/east_in[*]}]]
+set cluster_pins 0
+foreach net $east_nets {
+  incr cluster_pins [llength [get_pins -quiet -of_objects $net -filter "full_name =~ u_cluster_east*"]]
 }
-if {[llength $east_nets] != 256} {
-  utl::error FLW 944 "post_cts: [llength $east_nets] nets between east tiles and clusters, expected 256"
+if {[llength $east_nets] != 256 || $cluster_pins != 256} {
+  utl::error FLW 944 "post_cts: [llength $east_nets] nets and $cluster_pins cluster pins between east tiles and clusters, expected 256"
 }
-set_dont_touch [get_nets $east_nets]
+set_dont_touch $east_nets
 
 source $::env(PROJECT_DIR)/flow/common/post_cts.tcl
-report_checks -path_delay min -through [get_nets $east_nets] -corner fast -format end -group_path_count 4
-report_checks -path_delay max -through [get_nets $east_nets] -corner slow -format end -group_path_count 4
+report_checks -path_delay min -through $east_nets -corner fast -format end -group_path_count 4
+report_checks -path_delay max -through $east_nets -corner slow -format end -group_path_count 4
 
 # Balance on a trial route
 # Placement parasitics miss the spine segments that global routing sends
