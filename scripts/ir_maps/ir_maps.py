@@ -166,7 +166,7 @@ def render(net, session, title, subtitle, limit_pct, supply, arguments):
 # ---------------------------------------------------------------------------
 def parse_arguments(argv):
     parser = argparse.ArgumentParser(description="Static IR of the quadrant's supply rails")
-    parser.add_argument("--nets", nargs="+", default=["VDD", "VDD_SW"])
+    parser.add_argument("--nets", nargs="+", default=["VDD", "VDD_SW", "VSS"])
     parser.add_argument("--quad-odb", help="quadrant database (default: newest stage in build/)")
     parser.add_argument("--tile-odb", help="tile database (default: newest stage in build/)")
     parser.add_argument("--tile-views", help="folder of the tile's LEF and Liberty views")
@@ -267,7 +267,7 @@ def ir_maps(arguments):
                 notes.append(f"{net}: {solved['unplaced']} instances are not placed and their "
                              f"{solved['unplaced_w'] * 1000:.2f} mW is not in the grid (ESTIMATE)")
             quad_pct = 100.0 * solved["drop_v"] / supplies[net]
-            total_pct = quad_pct + (0.0 if net == "VSS" else tile_drop_pct)
+            total_pct = quad_pct + tile_drop_pct
             png = render(net, session, f"mnr_quad {net} at {LOAD_FACTOR} x peak, top grid",
                          f"{database.name}, {solved['power_w'] * 1000:.0f} mW at peak, "
                          f"tile's own {tile_drop_pct * LOAD_FACTOR:.2f}% not included",

@@ -1,8 +1,9 @@
 # IR maps
 
-`ir_maps.py` solves the static drop of the quadrant's VDD and VDD_SW grids
-with the power-grid analyzer of OpenROAD, adds the tile's own drop, and
-draws a map of each rail. The bumps are at a 50 um pitch from half a
+`ir_maps.py` solves the static drop of the quadrant's VDD, VDD_SW and VSS
+grids with the power-grid analyzer of OpenROAD, adds the tile's own drop, and
+draws a map of each rail. The tile's drop is its sign-off figure, the worse
+of its VDD and VSS, and is added to every rail. The bumps are at a 50 um pitch from half a
 pitch inside the die's lower left corner, supply and ground alternating,
 and a supply bump over the region EAST carries VDD_SW. This is the array
 of `scripts/bumps/bump_sources.tcl`, which writes the feed points of the
