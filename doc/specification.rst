@@ -610,32 +610,36 @@ Item          Derivation                                          Value
 ============  ==================================================  ================================
 Cluster       100 um wide, one tile row tall                      100 x 155.52 um
 Column pitch  100 um cluster + a tile and its two channels        160 um
-Channel       (160 - 100 - 53.244) / 2, limit 10 um               3.378 um
+Channel       (160 - 100 - 53.244) / 2, limit 10 um               3.378 um, 3.364 to 3.392 um
+                                                                  as placed
 Row gap       4 um, row origins on the 0.048 um grid              3.98 to 4.03 um
 Macro rows    4 x 155.52 + 3 x 4                                  634.08 um
 South band    42 um RAM + 8 um to row 0                           50 um
 North strip   link registers and clamps                           about 10 um (10.09 um)
 Quadrant      2 x 160 + 100 wide, 50 + 634.08 + 10.09 tall        420.00 x 694.17 um
-East region   420 - 263.378 wide, rows 0 to 3 + 0.7 um each end    156.62 x 635.48 um
+East region   420 - 263.376 wide, rows 0 to 3 + 0.7 um each end    156.62 x 635.48 um
 Bump columns  420 / 50 across, 156.6 / 50 over the east region    8, of which 3 over the east
 ============  ==================================================  ================================
 
 The macros are placed by ``flow/mnr_quad/macro_place.tcl``. The clusters stand
-at exact multiples of the 160 um pitch and the tiles in the middle of their
-column, so that all four channels are 3.378 um wide and every macro lies inside
-the die. The row origins are on the 0.048 um grid of M4, so that the side pins
-of tiles and clusters line up with each other and with the top's tracks. The
-160 um pitch is no multiple of the 0.048 um M5 pitch, so no x grid can put both
-tile columns on the top's M5 tracks: the tiles' south and north pins are
-reached 12 nm (west) and 4 nm (east) off track. The placement is listed below.
+at exact multiples of the 160 um pitch, so that the east ones end on the die's
+edge. The row origins are on the 0.048 um grid of M4, so that the side pins of
+tiles and clusters line up with each other and with the top's tracks. The
+tiles' south and north pins need the M5 tracks, which are also on a 0.048 um
+grid, and 160 um is no multiple of it. With the tiles exactly in the middle of
+their columns, 12 nm and 2 nm off those tracks, the router found no access
+point to their ``bypass_north`` pins (run 28). The tile origins are therefore
+on the grid, as near the middle as it allows, and the four channels are 3.392,
+3.364, 3.376 and 3.380 um wide from west to east. The placement is listed
+below.
 
 =================  ======================  ================================  ======
 Macros             x origin (um)           y origin (um)                     Orient
 =================  ======================  ================================  ======
 West clusters      0                       50.016, 209.52, 369.024, 528.576  R0
-West tiles         103.378                 as the clusters                   R0
+West tiles         103.392                 as the clusters                   R0
 Middle clusters    160                     as the clusters                   R0
-East tiles         263.378                 as the clusters                   R0
+East tiles         263.376                 as the clusters                   R0
 East clusters      320                     as the clusters                   MY
 Image RAMs 0 to 4  166 + 17 k, k = 0 to 4  0                                 R0
 =================  ======================  ================================  ======
@@ -667,7 +671,7 @@ AXI read address and read data                         254 um
 east scan                                              300 um
 =====================================================  ===============
 
-The region EAST (VDD_SW) spans x = 263.378 um to the east edge over the four
+The region EAST (VDD_SW) spans x = 263.376 um to the east edge over the four
 tile rows, reaching 0.7 um beyond them at each end so that its edge does not
 fall on a row edge. It holds the east tiles and east clusters. The channel east
 of the east tiles and the row gaps of the east column are blocked for standard

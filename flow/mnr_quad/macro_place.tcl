@@ -18,10 +18,12 @@ set ram_pitch 17.0
 
 # Macro rows start on the 0.048 um grid of the M4 tracks, so that the
 # tiles' and clusters' side pins line up with each other and with the
-# top's tracks. Columns stand at exact multiples of the cluster pitch with
-# four equal channels: 160 um is no multiple of the M5 pitch, so no x grid
-# can hold both tile columns on the top's M5 tracks, and the tiles' south
-# and north pins are reached off track.
+# top's tracks. The clusters stand at exact multiples of their pitch, so
+# that the east ones end on the die's edge. The tiles' south and north pins
+# need the M5 tracks, also at 0.048 um: 12 nm and 2 nm off them, the router
+# found no access point to bypass_north (run 28). The tiles therefore sit
+# on that grid as near the middle of their columns as it allows, which
+# leaves the four channels 3.364 to 3.392 um wide instead of 3.378 um.
 proc snap {value} {
   return [expr {round($value / 0.048) * 0.048}]
 }
@@ -53,7 +55,7 @@ foreach inst [$block getInsts] {
 
   if {$master eq "mnr_tile" && [regexp {u_tile_([we])([0-3])$} $name -> side row]} {
     set column [expr {$side eq "w" ? 0 : 1}]
-    set x [expr {$column * $cluster_pitch + $cluster_width + $channel}]
+    set x [snap [expr {$column * $cluster_pitch + $cluster_width + $channel}]]
     place $inst $x [expr {$south_band + $row * $row_pitch}] R0
     incr placed
   } elseif {$master eq "mnr_cluster_edge" && [regexp {u_cluster_west([0-3])$} $name -> row]} {
@@ -86,7 +88,7 @@ puts "macro_place: $placed macros placed, channels [format %.3f $channel] um"
 # form the VDD_SW region. It is made 0.7 um taller at each end, so that its
 # edge does not fall on a row edge of the grid. No top standard cell may
 # sit in it, so its channel and gaps are blocked; the macros block the rest.
-set east_left [expr {$cluster_pitch + $cluster_width + $channel}]
+set east_left [snap [expr {$cluster_pitch + $cluster_width + $channel}]]
 set east_bottom [snap $south_band]
 set east_top [expr {[snap [expr {$south_band + 3 * $row_pitch}]] + $tile_height}]
 set die [$block getDieArea]
