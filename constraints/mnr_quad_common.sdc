@@ -204,4 +204,12 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
     # period; they are signed off in scan_shift at 10 ns, and keep only
     # their hold check here.
     set_false_path -setup -to $scan_outputs
+    # With both corners loaded, the timer gives clk_axi the slow corner's
+    # latency up to its gate at the fast corner as well. With the gate
+    # behind its pads that makes clk_axi look about 300 ps late there, and
+    # hold repair chased it on every crossing until global routing stopped
+    # (run 26). The crossings' hold is left to sign-off, which times one
+    # corner at a time.
+    set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_axi]
+    set_false_path -hold -from [get_clocks clk_axi] -to [get_clocks clk_core]
 }

@@ -27,6 +27,12 @@ set ::pad_delay {slow 30.0 fast 15.5}
 # same paths, which have over 200 ps at the slow corner.
 set ::cluster_lead {slow 60.0 fast 35.0}
 
+# The east gate's enable register has a branch of its own, well ahead of
+# the others: its enable then reaches the gate near the root in time, and
+# its own input, from the power controller on the register tree, has the
+# cycle plus that lead (run 28 missed the gate's setup by 48 ps).
+set ::enable_lead {slow 200.0 fast 110.0}
+
 # Global-route parasitics put the north strip's registers, at the far end
 # of the west spine, 37 ps (slow) and 26 ps (fast) later against the other
 # branches than sign-off's extraction did in run 27, where they missed
@@ -97,7 +103,7 @@ if {[info exists ::ram_pins] && [llength $::ram_pins] > 0} {
 set ::heads [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp {^clock_(south_root|regs_row[0-9](_east)?|regs_north(_east)?|leaf_u_.*)$} $name]} {
+  if {[regexp {^clock_(south_root|enable_east|regs_row[0-9](_east)?|regs_north(_east)?|leaf_u_.*)$} $name]} {
     dict set ::heads $name $inst
   } elseif {[string match *u_axi_gate.u_cell $name]} {
     dict set ::heads axi $inst
@@ -255,8 +261,7 @@ proc measure {parasitics} {
 # Padding
 # ---------------------------------------------------------------------------
 # A chain of pad buffers goes between a branch's head and the net that
-# feeds it, or for the clk_axi gate between the gate and its tree, so that
-# the divided clock keeps its short latency ahead of the gate.
+# feeds it, for the clk_axi gate between the root and the gate.
 proc new_pad {net x y} {
   set block [ord::get_db_block]
   set pad [odb::dbInst_create $block $::pad_master "clock_pad_$::pad_count"]
@@ -271,25 +276,11 @@ proc new_pad {net x y} {
 }
 
 proc pad_branch {inst count} {
-  set block [ord::get_db_block]
-  set box [$inst getBBox]
-  set output [$inst findITerm GCLK]
-  if {$output ne "NULL"} {
-    set tree [$output getNet]
-    $output disconnect
-    set net [odb::dbNet_create $block "clknet_clock_pad_head_$::pad_count"]
-    $net setSigType CLOCK
-    $output connect $net
-    for {set index 0} {$index < $count} {incr index} {
-      set net [new_pad $net [$box xMin] [$box yMin]]
-    }
-    set last [driver_of $net]
-    [$last findITerm Y] disconnect
-    [$last findITerm Y] connect $tree
-    odb::dbNet_destroy $net
-    return
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    pad_ahead $inst CLK $count
+  } else {
+    pad_ahead $inst A $count
   }
-  pad_ahead $inst A $count
 }
 
 # A chain of pads ahead of an input pin of the instance
@@ -357,18 +348,19 @@ proc balance_branches {parasitics rounds} {
       set lead {slow 0.0 fast 0.0}
       if {[string match clock_leaf_u_cluster_* $branch]} {
         set lead $::cluster_lead
+      } elseif {$branch eq "clock_enable_east"} {
+        set lead $::enable_lead
       }
       set short_slow [expr {[dict get $targets slow] - [dict get $lead slow] - [dict get $time slow]}]
       set short_fast [expr {[dict get $targets fast] - [dict get $lead fast] - [dict get $time fast]}]
       dict set counts $branch [pad_count_for $short_slow $short_fast]
     }
-    # Each clock gate's enable register sits on the register tree, so a
-    # gate at the root leaves the enable the cycle less that tree's
-    # latency. Pads that every east branch needs go ahead of the east
-    # gate. The clk_axi branch's pads stay behind its gate: with four ahead
-    # of it (run 26), the timer's corner mix above made the flow see clk_axi
-    # 60 ps late at the fast corner, and hold repair of the AXI read data
-    # filled the south band until global routing stopped (GRT-0232).
+    # Pads that every east branch needs go ahead of the east gate, and the
+    # clk_axi branch's pads all go ahead of its gate, so that the gate's
+    # clock is about as late as its enable register's (axi_phase is a port
+    # register and keeps the mean arrival). Behind the gate, with the gate
+    # at the root, the enable had the cycle less the tree's latency and
+    # missed the gate's setup by 131 ps (run 28, global route).
     set east_common 40
     dict for {branch count} $counts {
       if {[regexp {^clock_leaf_u_(tile_e|cluster_east)} $branch]} {

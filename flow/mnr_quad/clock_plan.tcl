@@ -116,6 +116,9 @@ dict for {gate x} $gate_x {
     $driver setPlacementStatus PLACED
     set y [expr {$y + 0.54}]
     if {[[$driver getMaster] isSequential]} {
+      if {$gate eq $east_gate} {
+        set east_enable $driver
+      }
       break
     }
     set input [$driver findITerm A]
@@ -137,7 +140,7 @@ set ::ram_pins {}
 foreach iterm [$port_net getITerms] {
   set inst [$iterm getInst]
   set name [$inst getName]
-  if {$inst eq $axi_gate || $inst eq $east_gate || [string match clock_* $name]} {
+  if {$inst eq $axi_gate || $inst eq $east_gate || $inst eq $east_enable || [string match clock_* $name]} {
     continue
   }
   $iterm disconnect
@@ -279,6 +282,17 @@ foreach iterm $register_pins {
   dict incr counts $key$side
   dict set ::register_group [[$iterm getInst] getName] $key$side
 }
+
+# The east gate's enable register gets a head of its own beside it, which
+# clock_balance.tcl pads to well ahead of the other branches.
+if {![info exists east_enable]} {
+  utl::error FLW 932 "clock_plan: no register drives the east gate's enable"
+}
+set enable_box [$east_enable getBBox]
+set enable_net [clock_buffer clock_enable_east $::leaf_master $port_net \
+  [expr {[$enable_box xMin] / double($::dbu)}] [expr {[$enable_box yMax] / double($::dbu)}]]
+[$east_enable findITerm CLK] disconnect
+[$east_enable findITerm CLK] connect $enable_net
 
 set head_nets [dict create]
 dict for {group iterms} $groups {
