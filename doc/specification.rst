@@ -336,9 +336,10 @@ registers shift on ``clk_core``.
 Every clocked element of the quadrant is balanced to one arrival time at its
 own registers: the top's registers and the image RAMs at their clock pins,
 the clusters at their clock pins, and each tile at its internal registers,
-which lie the tile's insertion delay behind its clock pin. The tile's timing
-view of each corner gives that delay as its clock tree paths (147 to 196 ps
-at the slow corner, whose mean of 171 ps is used there). The structure is
+which lie the tile's insertion delay behind its clock pin. The routed tile's
+timing view of each corner gives that delay as its clock tree paths (192 to
+250 ps at the slow corner and 124 to 168 ps at the fast corner, whose means
+of 221 ps and 146 ps are used). The structure is
 built before the tree builder runs (``flow/mnr_quad/clock_plan.tcl``) and
 padded after it (``flow/mnr_quad/clock_balance.tcl``). Its branches are
 listed below.
@@ -351,19 +352,26 @@ South tree         tree builder, from a root buffer  registers of the south band
 clk_axi tree       tree builder, from the AXI gate   AXI slave registers
 West spine         trunk buffers every 80 um in the  west tiles, west and middle clusters,
                    channel west of the west tiles,   registers above the south band, by
-                   and one in the north strip        their nearest row
+                   and one in the north strip        their nearest row and their side of
+                                                     the middle cluster column
+East enable        a buffer at the root              the east gate's enable register
 East spine         behind the east gate, trunk       east tiles and east clusters
                    buffers every 80 um in the VDD
                    channel west of the east tiles
 =================  ================================  =======================================
 
 Both clock gates stand near the root, with their enable registers beside
-them. The enable registers are clocked by the south tree like every other
-register, so an enable has the period less the difference between the
-tree's latency and the gate's to reach its gate. The ``clk_axi`` gate takes
-its clock straight from the root buffer, because the timer, with both
-corners loaded in the flow, applies the slow corner's latency up to a
-divider at the fast corner too.
+them. The register of ``axi_phase`` is a port register and stays on the
+south tree at the mean arrival, so the ``clk_axi`` branch's padding goes
+ahead of its gate, and the gate's clock arrives about as late as the
+register's. The east gate's enable register has a branch of its own that is
+padded to 200 ps (slow) and 110 ps (fast) ahead of the others, which leaves
+its input from the power controller and its enable path to the gate near the
+root a wide margin. With both corners loaded in the flow, the timer applies
+the slow corner's latency up to the ``clk_axi`` gate at the fast corner too,
+and sees ``clk_axi`` about 300 ps late there. The flow's own constraints
+therefore leave the hold of the ``clk_core`` and ``clk_axi`` crossings to
+sign-off, which times one corner at a time.
 
 Global routing gives the top no M5 to M7 over a tile, so every vertical net
 of a column runs in the channels beside it. The channel east of the west
@@ -371,9 +379,12 @@ tiles carries the west config bus and its repair buffers, so the west spine
 runs in the channel on the other side. A trunk buffer stands at each tile
 row's south edge and halfway up each row. At the south edge a row driver
 beside the trunk drives one leaf buffer for each macro clock pin of the row,
-and on the west spine the root of that row's register tree. The east
-clusters' pins face the east tiles across a channel without rows, so their
-leaves stand at the row gap.
+and on the west spine the heads of that row's register trees. The registers
+above the south band are grouped by their nearest row and by their side of
+the middle cluster column, so that no tree spans both the channel east of
+the west tiles and the clamps' channel, 100 um apart, and each group's head
+stands at its centre. The east clusters' pins face the east tiles across a
+channel without rows, so their leaves stand at the row gap.
 
 After the tree builder, the RAMs' clock pins join the nearest leaf of the
 south tree, and each branch that arrives early gets a chain of buffers ahead
@@ -381,12 +392,21 @@ of its head. Wire delay does not shrink at the fast corner while buffer
 delay halves, so the wire-heavy branches to the upper rows cannot match the
 padded ones at both corners. Each branch therefore gets the pad count that
 leaves the smaller of its misses at the two corners. Pads that every east
-branch needs go ahead of the east gate, and the ``clk_axi`` branch's behind
-the AXI gate. The padding runs twice: on placement
-parasitics, and at the end of the clock-tree stage on a trial global route.
-In run 27 the branches then spread over 45 ps at the slow corner and 72 ps
-at the fast corner, around a mean register arrival of 749 ps and 429 ps
-(runs/quad_clock_plan.rst).
+branch needs go ahead of the east gate, and the ``clk_axi`` branch's ahead
+of the AXI gate. The padding runs twice: on placement parasitics, and at the
+end of the clock-tree stage on a trial global route. On the trial route the
+north strip's registers read 37 ps (slow) and 26 ps (fast) later against the
+other branches than sign-off's extraction found in run 27, so their measured
+times are corrected by that much.
+
+The clusters are clocked 60 ps (slow) and 35 ps (fast) ahead of the tiles'
+registers. A tile output reaches a cluster input with little more than the
+tile's clock-to-output against the hold uncertainty, and with one arrival
+everywhere the flow repaired hold on those nets. In the east, where the
+channel between a tile and its cluster has no rows, its buffers stood far
+away and broke those nets' setup and slew (run 27). The lead costs the same
+paths' setup, which have about 300 ps to spare, and the 256 nets between the
+east tiles and east clusters are kept from repair.
 
 Links between tiles are single register-to-register paths across a 4 um gap,
 and their hold margin depends on the skew between neighbouring tiles. The
@@ -843,6 +863,15 @@ worse than the tile alone.
 fakeram7_256x32 and the cluster views have one timing view for every corner.
 Their instances carry a derate of 10% instead, and timing figures through them
 are estimates. The RAM needs 50 ps of hold on its inputs.
+
+The tile's timing views hold its input checks without on-chip variation and
+with sharp edges at its pins. Flat timing of the routed pair (runs 22 and 27)
+read the west config bus into tile W3 222 ps worse than the views did: 189 ps
+from a 1.32 ns edge at the tile's pin, which no limit flagged because the
+views have none at their inputs, and 26 ps from the derates. The quadrant's
+constraints therefore hold every pin, the macros' inputs included, to the
+cells' slew limit of 320 ps, and give the tiles' clock pins 25 ps more setup
+and 20 ps more hold uncertainty than the rest (55 ps and 30 ps).
 
 9.4 Cells and IR drop
 ---------------------
