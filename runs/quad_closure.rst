@@ -1,0 +1,164 @@
+.. ===========================================================================
+.. quad_closure.rst   Run record: quadrant closure runs 28 and 29
+.. ===========================================================================
+
+=========================================
+Run record: quadrant closure, runs 28, 29
+=========================================
+
+Run 27 (runs/quad_signoff.rst) was the quadrant's first whole sign-off run.
+Runs 28 and 29 rebuilt the quadrant from synthesis on the routed tile's views
+(run 22), with one fix for each class of its misses. Run 28 stopped four
+times before detailed routing, and each stop decided a fix. Run 29 carries
+all of them to GDS and a whole sign-off run.
+
+Supply grid, LVS and DRC
+------------------------
+
+Run 27's DRC held 33,772 V6 spacing markers. pdngen's own via arrays in the
+stacks from the M5 straps to M8 put V6 cuts 34 nm apart:
+
+::
+
+  VIA_via6_7_120_1600_24_2_66_66   cuts (205.643, 47.479) and (205.709, 47.479), 34 nm apart
+  V6.S.1-2-3 : Min. spacing between V6 : 45nm
+
+Every stack through V6 now has a cut pitch of 78 nm (46 nm of space), and
+the image RAMs' M6 and M7 straps, which caused the M6 shorts, the LVS shorts
+and the M6 width markers, are gone. The first and last rows are removed,
+because pdngen leaves out the vias of a rail on the die's edge. The VDD_SW
+region's grid is built apart by pdngen, VSS included, so
+``flow/mnr_quad/pdn_join.tcl`` joins each of its 64 M8 VSS straps to the top
+grid's at the region's west edge.
+
+The M5 spacing faults of run 27 at the south edges of W2 and W3 stood at the
+ends of the top's M5 straps in the row gaps, where pdngen had added a thin
+M8 strap (40 to 400 nm) for the net that the gap's M8 pitch missed, with a
+via stack at each strap end beside the tiles' pins. Three ways were tried on
+the floorplan of run 28:
+
+=====================================  ==============================================
+Trial                                  Result
+=====================================  ==============================================
+Tile macro grids with a 0.54 um halo   pdngen stopped: PDN-0179, "Unable to repair
+at the north and south edges           all channels" in the row gaps
+Repair straps and their stacks         check_power_grid clean, but scripts/ir_maps
+removed                                read 6.5% of VSS drop at peak on the top rail
+                                       of the W0-W1 gap (its rails reached the grid
+                                       only through the channels)
+Repair straps kept, their stacks over  check_power_grid clean; 117 shapes removed
+the tiles removed (run 29)
+=====================================  ==============================================
+
+Macros
+------
+
+Run 27's east clusters ended 16 nm beyond the die, because every origin was
+rounded to the 0.048 um track grid. Run 28 placed every macro at exact
+positions, with four channels of 3.378 um. Its global-route stage then
+stopped on the tiles' pins, which stood 12 nm (west) and 2 nm (east) off the
+top's M5 tracks:
+
+::
+
+  [ERROR DRT-0073] No access point for u_tile_e0/bypass_north (mnr_tile).
+  [ERROR DRT-0073] No access point for u_tile_w0/bypass_north (mnr_tile).
+
+The 160 um cluster pitch is no multiple of the 0.048 um M5 pitch, so equal
+channels and tile pins on the tracks cannot both hold. Run 29 keeps the
+clusters at exact origins (0, 160 and 320 um, inside the die) and the tiles
+on the track grid, nearest the middle: the channels are 3.392, 3.364, 3.376
+and 3.380 um from west to east.
+
+Clock gates' enables
+--------------------
+
+On the routed tile's views every branch is padded to the tiles' registers,
+about 130 ps later than on the clock-tree-stage views, and run 28's global
+route missed both gates' enable setup:
+
+::
+
+  u_clock_reset.axi_phase_reg$_DFF_P_/CLK     885.24
+  u_clock_reset.u_axi_gate.u_cell/ENA        1013.90
+  library setup time                          -74.80
+  slack (VIOLATED)                           -130.94
+  u_clock_reset.u_east_gate.u_cell/ENA  slack (VIOLATED)  -48.38
+
+The gates stand near the root and their enable registers on the register
+tree. The register of ``axi_phase`` is a port register, held to the mean
+arrival, so run 29 puts the ``clk_axi`` branch's pads ahead of its gate. The
+east gate's enable register, which is not, gets a branch of its own padded
+200 ps (slow) and 110 ps (fast) ahead of the others. With the AXI gate behind
+pads the flow's two-corner session sees ``clk_axi`` about 300 ps late at the
+fast corner, as in run 26, so the flow's constraints leave the hold of the
+``clk_core`` and ``clk_axi`` crossings to sign-off.
+
+East tiles to east clusters
+---------------------------
+
+The 256 nets between the east tiles and the east clusters needed hold repair
+in run 27 only because the flow repaired against the clock-tree-stage views:
+run 27's sign-off database, with its hold buffers set aside, had 60 to 96 ps
+of hold on them at the fast corner. Runs 28 and 29 also clock the clusters
+60 ps (slow) and 35 ps (fast) ahead of the tiles' registers and keep the nets
+from repair. After the tree (run 29, placement parasitics) they show:
+
+==========================  ==========
+Check                       Slack
+==========================  ==========
+Hold, fast corner           +50.1 ps
+Setup, slow corner          +294.9 ps
+==========================  ==========
+
+Flat timing against the tile's views
+------------------------------------
+
+Flat timing of runs 22 and 27 read the west config bus into tile W3 at
+-267 ps, and the quadrant's own sign-off at -44.7 ps on the same path. The
+tile alone, timed under its views' conditions, rebuilds their arcs to
+0.01 ps, so the views are what they claim to be. The 222 ps lie in three
+parts:
+
+=====================================================  ==========
+Cause                                                  ps
+=====================================================  ==========
+1.32 ns edge at the tile's pin; the views assume a     189.1
+sharp one and have no slew limit at their inputs
+Derates inside the tile, which the views leave out      26.2
+Clock-pin load of the view                              6.9
+=====================================================  ==========
+
+The quadrant's constraints now hold every pin, macro inputs included, to the
+cells' 320 ps slew limit, and give the tiles' clock pins 25 ps more setup and
+20 ps more hold uncertainty. The flat hold of -96 ps from the north link
+registers into E3 was the same view difference (16 ps) on a path that the
+flow had repaired against the clock-tree-stage views.
+
+Other fixes
+-----------
+
+The register trees above the south band are split by their side of the
+middle cluster column, each with its head at its centre: one tree spanned
+the channel east of the west tiles and the clamps' channel, 100 um apart,
+and gave 127 ps of clock slew at the typical corner. The north strip's
+branches are corrected on the trial route by the 37 ps (slow) and 26 ps
+(fast) by which global-route parasitics read them late against sign-off's
+extraction in run 27, where the north link registers missed their port skew
+by 9 ps.
+
+Figures
+-------
+
+The global-route stages compare as listed below (slow corner setup, fast
+corner hold, flow estimate).
+
+==========================  ==============  ==============  ==============
+Figure                      Run 27          Run 28          Run 29
+==========================  ==============  ==============  ==============
+Setup WNS                   -17.5 ps        -130.9 ps       -8.0 ps
+Worst setup endpoint        AXI gate ENA    AXI gate ENA    s_axi_rdata[21]
+Hold after repair           +8.1 ps         +6.5 ps         +5.2 ps
+Hold buffers, tree / route  970 / 50        1,197 / 451     787 / 369
+Overflow                    0               0               0
+==========================  ==============  ==============  ==============
