@@ -36,14 +36,18 @@ set_voltage_domain -name EAST -region EAST -power VDD_SW -ground VSS
 # ---------------------------------------------------------------------------
 # Top grid: rails, M5 straps, M8 and M9 mesh under the bumps
 # ---------------------------------------------------------------------------
-# Most of the drop at the south band was in the M9 mesh between bumps, so
-# M9 has a strap of each rail every 5 um. M8 keeps its 10 um pitch, since
-# each M8 strap brings a via stack through M6 and M7 at every M5 strap.
+# M8 and M9 carry a strap of each rail every 5 um. On the global-routed
+# run 29, M5 straps every 5.4 um left 6 mV of drop in the M2 rails between
+# the image RAMs, and M8 straps every 10 um as much again between the
+# clusters' M7 pins and M8 (VDD 2.25%, VSS 2.14% at peak by scripts/ir_maps;
+# 1.34% and 1.13% with this grid). The M5 offset puts a strap of each rail
+# into every channel beside a tile, under the ends of the M8 straps at the
+# VDD_SW region's edge.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 1.800
+add_pdn_stripe -grid top -layer M8 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
@@ -57,7 +61,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # East grid: VDD_SW mesh, fed only from the bumps above it
 # ---------------------------------------------------------------------------
 define_pdn_grid -name east -voltage_domains EAST -pins M9
-add_pdn_stripe -grid east -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid east -layer M8 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 2.0
 add_pdn_stripe -grid east -layer M9 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid east -layers {M8 M9} -cut_pitch 0.114
 
@@ -93,10 +97,12 @@ add_pdn_connect -grid clusters_east -layers {M7 M8}
 # ---------------------------------------------------------------------------
 # Image RAMs: M5 straps over their M4 supply pins
 # ---------------------------------------------------------------------------
-# Dense M5 straps give each RAM many via stacks to M8. M6 and M7 straps
-# over the RAMs (run 27) took 0.07 points off the drop but crowded the
-# wiring of the RAMs' pins into M6 shorts, so they were dropped.
+# M6 and M7 straps over the RAMs (run 27) took 0.07 points off the drop
+# but crowded the wiring of the RAMs' pins into M6 shorts, so they were
+# dropped. With M5 straps every 1.0 um, the via stacks to M8 left the
+# router M6 spacing faults over RAMs 0 and 1 (run 29), so they stand every
+# 2.0 um, under M8 straps every 5 um.
 define_pdn_grid -name rams -macro -cells fakeram7_256x32 -voltage_domains CORE -halo {1 1 1 1}
-add_pdn_stripe -grid rams -layer M5 -width 0.120 -spacing 0.072 -pitch 1.0 -offset 0.5
+add_pdn_stripe -grid rams -layer M5 -width 0.120 -spacing 0.072 -pitch 2.0 -offset 0.5
 add_pdn_connect -grid rams -layers {M4 M5}
 add_pdn_connect -grid rams -layers {M5 M8} -cut_pitch {0.078 0.078}

@@ -51,64 +51,56 @@ if {$joined < 50} {
 puts "pdn_join: $joined M8 joints between the top's and the east region's VSS"
 
 # ---------------------------------------------------------------------------
-# Repair straps in the row gaps
+# Via stacks at the tiles' north and south edges
 # ---------------------------------------------------------------------------
-# Where a 4 um row gap holds no M8 strap of a net, pdngen adds a thin one
-# for it, as close as 0.13 um to the next tile's edge, with a via stack at
-# the end of every M5 strap below. Over a tile column those stacks stand
+# An M8 strap that reaches into a row gap, or the thin strap that pdngen
+# adds where a gap holds none of a net, brings a via stack to every M5
+# strap end below it. At a tile's north or south edge such stacks stand
 # beside the tile's link and config pins, and broke M5 spacing there in
-# run 27. They are taken out over the tiles and kept over the clusters,
-# which have no pins on those edges, so the gap's rails keep their way up.
-set south_band_top [expr {50 * $dbu}]
-set tile_spans {}
+# run 27. Stacks within 0.3 um of those edges are taken out. The gap's
+# rails keep the M5 straps of the channels and the stacks farther in.
+set tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mnr_tile"} {
-    set box [$inst getBBox]
-    lappend tile_spans [list [expr {[$box xMin] - $dbu / 5}] [expr {[$box xMax] + $dbu / 5}]]
+    lappend tiles [$inst getBBox]
   }
 }
+set reach [expr {3 * $dbu / 10}]
+set margin [expr {$dbu / 5}]
 
-set bands {}
-foreach net [list $vss [$block findNet VDD]] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [$box getTechLayer] eq $m8 && [$box getDY] < $dbu
-          && [$box getDX] > 100 * $dbu && [$box yMin] > $south_band_top} {
-        lappend bands [list $net [$box yMin] [$box yMax]]
-      }
+proc near_tile_edge {box} {
+  global tiles reach margin
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  foreach tile $tiles {
+    if {$x < [$tile xMin] - $margin || $x > [$tile xMax] + $margin} {
+      continue
+    }
+    if {([$box yMax] <= [$tile yMin] && [$tile yMin] - [$box yMax] < $reach)
+        || ([$box yMin] >= [$tile yMax] && [$box yMin] - [$tile yMax] < $reach)} {
+      return 1
     }
   }
+  return 0
 }
 
 set removed 0
-foreach band $bands {
-  lassign $band net low high
+foreach net [list $vss [$block findNet VDD]] {
   set doomed {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box yMin] < $low - 50 || [$box yMax] > $high + 50} {
-        continue
-      }
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set over_tile 0
-      foreach span $tile_spans {
-        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
-          set over_tile 1
-        }
-      }
-      if {!$over_tile} {
-        continue
-      }
       if {[$box isVia]} {
         if {[$box getBlockVia] ne "NULL"} {
           set bottom [[[[$box getBlockVia] getViaParams] getBottomLayer] getName]
         } else {
           set bottom [[[$box getTechVia] getBottomLayer] getName]
         }
-        if {$bottom in {M5 M6 M7}} {
-          lappend doomed $box
+        if {$bottom ni {M5 M6 M7}} {
+          continue
         }
-      } elseif {[[$box getTechLayer] getName] in {M6 M7}} {
+      } elseif {[[$box getTechLayer] getName] ni {M6 M7}} {
+        continue
+      }
+      if {[near_tile_edge $box]} {
         lappend doomed $box
       }
     }
@@ -118,4 +110,4 @@ foreach band $bands {
     incr removed
   }
 }
-puts "pdn_join: [llength $bands] repair straps in row gaps, $removed via and fill shapes over the tiles removed"
+puts "pdn_join: $removed via and fill shapes within 0.3 um of the tiles' north and south edges removed"
