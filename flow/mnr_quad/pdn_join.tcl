@@ -59,19 +59,20 @@ puts "pdn_join: $joined M8 joints between the top's and the east region's VSS"
 # beside the tile's link and config pins, and broke M5 spacing there in
 # run 27. Stacks within 0.3 um of those edges are taken out. The gap's
 # rails keep the M5 straps of the channels and the stacks farther in.
-set tiles {}
+# The flow sources this script inside a procedure, so the tiles' outlines
+# are kept in a namespace variable for the procedure below.
+set ::pdn_tiles {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "mnr_tile"} {
-    lappend tiles [$inst getBBox]
+    lappend ::pdn_tiles [$inst getBBox]
   }
 }
-set reach [expr {3 * $dbu / 10}]
-set margin [expr {$dbu / 5}]
 
-proc near_tile_edge {box} {
-  global tiles reach margin
+proc near_tile_edge {box dbu} {
+  set reach [expr {3 * $dbu / 10}]
+  set margin [expr {$dbu / 5}]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  foreach tile $tiles {
+  foreach tile $::pdn_tiles {
     if {$x < [$tile xMin] - $margin || $x > [$tile xMax] + $margin} {
       continue
     }
@@ -100,7 +101,7 @@ foreach net [list $vss [$block findNet VDD]] {
       } elseif {[[$box getTechLayer] getName] ni {M6 M7}} {
         continue
       }
-      if {[near_tile_edge $box]} {
+      if {[near_tile_edge $box $dbu]} {
         lappend doomed $box
       }
     }
