@@ -111,6 +111,31 @@ dict for {driver entry} $stage_nets {
   }
 }
 
+# Port buffers
+# A port buffer stands at its port. Placed at the centroid of its nets, an
+# output buffer drove 250 um of wire to its port on the south edge, with a
+# 1 ns edge there at sign-off (run 29).
+set port_buffers 0
+foreach inst $movable {
+  if {![regexp {^(input|output)[0-9]+$} [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    set box [[lindex [$net getBTerms] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$die xMin] + $dbu), [$die xMax] - $dbu)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$die yMin] + $dbu), [$die yMax] - $dbu)}]
+    dict set position $inst [list $x $y]
+    dict unset cell_nets $inst
+    incr port_buffers
+    break
+  }
+}
+puts "seed_place: $port_buffers port buffers at their ports"
+
 for {set round 0} {$round < 40} {incr round} {
   foreach inst $movable {
     if {![dict exists $cell_nets $inst]} {
