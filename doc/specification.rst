@@ -394,10 +394,13 @@ padded ones at both corners. Each branch therefore gets the pad count that
 leaves the smaller of its misses at the two corners. Pads that every east
 branch needs go ahead of the east gate, and the ``clk_axi`` branch's ahead
 of the AXI gate. The padding runs twice: on placement parasitics, and at the
-end of the clock-tree stage on a trial global route. On the trial route the
-north strip's registers read 37 ps (slow) and 26 ps (fast) later against the
-other branches than sign-off's extraction found in run 27, so their measured
-times are corrected by that much.
+end of the clock-tree stage on a trial global route. The trial route reads
+every branch later than sign-off's extraction of the routed quadrant does,
+by about 40 ps (slow) and 22 ps (fast) on the south tree and the east spine,
+and the branches up the west spine later still: by 6, 22, 50 and 79 ps
+(slow) and 3, 18, 38 and 64 ps (fast) at rows 0 to 3, and 73 ps and 53 ps in
+the north strip (run 29). Those branches' measured times are corrected by
+these amounts.
 
 The clusters are clocked 60 ps (slow) and 35 ps (fast) ahead of the tiles'
 registers. A tile output reaches a cluster input with little more than the

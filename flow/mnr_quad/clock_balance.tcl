@@ -33,14 +33,22 @@ set ::cluster_lead {slow 60.0 fast 35.0}
 # cycle plus that lead (run 28 missed the gate's setup by 48 ps).
 set ::enable_lead {slow 200.0 fast 110.0}
 
-# Global-route parasitics put the north strip's registers, at the far end
-# of the west spine, 37 ps (slow) and 26 ps (fast) later against the other
-# branches than sign-off's extraction did in run 27, where they missed
-# their port skew by 9 ps. Their measured times are corrected by that much.
-set ::route_correction {
-  clock_regs_north      {slow 37.0 fast 26.0}
-  clock_regs_north_east {slow 37.0 fast 26.0}
+# Global-route parasitics read every branch later than sign-off's
+# extraction of the routed quadrant, by about 40 ps (slow) and 22 ps
+# (fast) on the south tree and the east spine, and the further up the
+# west spine, the more: run 29's branches of each west row and the north
+# strip came out later still by the amounts below, and its north link
+# registers missed their port skew by 11 ps. The measured times of those
+# branches are corrected by these amounts.
+set ::route_correction [dict create]
+foreach {row slow fast} {0 6.0 3.0  1 22.0 18.0  2 50.0 38.0  3 79.0 64.0} {
+  foreach branch [list clock_leaf_u_tile_w$row clock_leaf_u_cluster_west$row clock_leaf_u_cluster_middle$row \
+                    clock_regs_row$row clock_regs_row${row}_east] {
+    dict set ::route_correction $branch [list slow $slow fast $fast]
+  }
 }
+dict set ::route_correction clock_regs_north {slow 73.0 fast 53.0}
+dict set ::route_correction clock_regs_north_east {slow 73.0 fast 53.0}
 set ::pad_count 0
 foreach inst [$block getInsts] {
   if {[regexp {^clock_pad_([0-9]+)$} [$inst getName] -> index] && $index >= $::pad_count} {
