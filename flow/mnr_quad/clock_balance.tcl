@@ -50,6 +50,7 @@ foreach {row slow fast} {0 6.0 3.0  1 22.0 18.0  2 50.0 38.0  3 79.0 64.0} {
 dict set ::route_correction clock_regs_north {slow 73.0 fast 53.0}
 dict set ::route_correction clock_regs_north_east {slow 73.0 fast 53.0}
 set ::pad_count 0
+set ::shared_done 0
 foreach inst [$block getInsts] {
   if {[regexp {^clock_pad_([0-9]+)$} [$inst getName] -> index] && $index >= $::pad_count} {
     set ::pad_count [expr {$index + 1}]
@@ -291,6 +292,28 @@ proc pad_branch {inst count} {
   }
 }
 
+# One chain of pads ahead of the south tree's root buffer and the clk_axi
+# gate, which must hang on the same net
+proc share_pads {south gate count} {
+  set south_in [$south findITerm A]
+  set gate_in [$gate findITerm CLK]
+  set net [$south_in getNet]
+  if {[$gate_in getNet] ne $net} {
+    utl::warn FLW 945 "clock_balance: the south tree and the clk_axi gate are not on one net, no pads shared"
+    return 0
+  }
+  set box [$south getBBox]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [new_pad $net [$box xMin] [$box yMin]]
+  }
+  $south_in disconnect
+  $south_in connect $net
+  $gate_in disconnect
+  $gate_in connect $net
+  puts "clock_balance: $count pads shared by the south tree and the clk_axi gate"
+  return 1
+}
+
 # A chain of pads ahead of an input pin of the instance
 proc pad_ahead {inst pin count} {
   set box [$inst getBBox]
@@ -379,6 +402,20 @@ proc balance_branches {parasitics rounds} {
     if {$east_common > 0} {
       pad_ahead $::east_gate CLK $east_common
       incr padded $east_common
+    }
+
+    # The south tree and the clk_axi branch diverged at the root in run 29,
+    # each behind some 700 ps of its own pads, and on-chip variation on
+    # those separate paths cost the clk_core to clk_axi crossings 70 ps of
+    # hold. Both branches therefore share the pads that both need, once.
+    if {!$::shared_done} {
+      set shared [expr {min([dict get $counts clock_south_root], [dict get $counts axi])}]
+      if {$shared > 0 && [share_pads [dict get $::heads clock_south_root] $::axi_gate $shared]} {
+        dict incr counts clock_south_root [expr {-$shared}]
+        dict incr counts axi [expr {-$shared}]
+        incr padded $shared
+      }
+      set ::shared_done 1
     }
     dict for {branch count} $counts {
       if {[regexp {^clock_leaf_u_(tile_e|cluster_east)} $branch]} {
