@@ -40,13 +40,20 @@ set_voltage_domain -name EAST -region EAST -power VDD_SW -ground VSS
 # run 29, M5 straps every 5.4 um left 6 mV of drop in the M2 rails between
 # the image RAMs, and M8 straps every 10 um as much again between the
 # clusters' M7 pins and M8 (VDD 2.25%, VSS 2.14% at peak by scripts/ir_maps;
-# 1.34% and 1.13% with this grid). The M5 offset puts a strap of each rail
-# into every channel beside a tile, under the ends of the M8 straps at the
-# VDD_SW region's edge.
+# 1.34% and 1.13% with M5 every 2.7 um and M8 every 5 um).
+#
+# The column links cross a row gap as straight M5 wires on the tiles' pin
+# tracks, 0.288 um apart. Run 29's router could not get round the M5 straps
+# that stood on those tracks in the gap between W1 and W2 (15 violations,
+# one short). The straps therefore come in pairs 0.288 um apart, nine pin
+# tracks (2.592 um) from the next pair, each strap midway between two pin
+# tracks of the west tiles. The offset also puts a pair into both channels
+# beside the west tiles and under the ends of the M8 straps in the clamps'
+# channel at the VDD_SW region's edge.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.072 -pitch 2.7 -offset 1.800
+add_pdn_stripe -grid top -layer M5 -width 0.120 -spacing 0.168 -pitch 2.592 -offset 1.836
 add_pdn_stripe -grid top -layer M8 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.500 -spacing 1.000 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
