@@ -328,4 +328,7 @@ dict for {name head_net} $head_nets {
   lappend tree_nets [$head_net getName]
   dict set ::register_heads $name $name
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $tree_nets]
+# A leaf cluster spanning 90 um of the clamps' channel gave two registers
+# 94 ps of clock slew at the typical corner in run 29, so clusters are kept
+# within 40 um.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_max_diameter 40 -repair_clock_nets -clk_nets $tree_nets]
