@@ -162,3 +162,82 @@ Hold after repair           +8.1 ps         +6.5 ps         +5.2 ps
 Hold buffers, tree / route  970 / 50        1,197 / 451     787 / 369
 Overflow                    0               0               0
 ==========================  ==============  ==============  ==============
+
+Run 29 at sign-off
+------------------
+
+``signoff run signoff/mnr_quad.toml --record`` on run 29 passed the supply
+grid and the macros, whose pending rows of run 27 had nothing left under
+them, and left these misses:
+
+::
+
+  fail rules/Metal_Spacing/M5: 10 ... VSS and w1_north_out[29] at 140.772 368.894 um
+  fail shorts: 1 shorts: VSS to w1_north_out[10] on M5 at 129.852 368.890 um
+  fail setup/functional/SS: -0.094538 ns, u_stage_reset_power/data_out$_DFFE_PN_/QN to g_stage[3].u_stage_clamp/data_out$_DFFE_PN_/D
+  fail hold/functional/SS: -0.070531 ns, u_image_ram.ram_write_data[11]$_DFFE_PP_/QN to u_axi_slave.image_address[0]$_DFFE_PP_/SI
+  fail port_skew/functional/SS/clk_core: 0.058061 ns (at most 0.04715), u_link_east_north.data_out[13]$_SDFF_PP0_/CLK at 0.6913, mean 0.7494
+  fail slew/functional/SS: 52 pins over; worst scan_out_west[3] 1 ns (at most 0.32)
+  fail drop/VDD: 2.3379 % (at most 2), 16.4 mV at clkbuf_leaf_10_clknet_clock_south_root (181.602, 20.79)
+  fail drop/VSS: 3.757 % (at most 2), 26.3 mV at u_cluster_east3 (367.504, 606.336)
+
+Routing and LVS. All 15 router violations and the one short lie in the row
+gap between W1 and W2. The column links cross a gap as straight M5 wires on
+the tiles' pin tracks, 0.288 um apart, and there the top's M5 straps stood
+on those tracks. Run 30's straps come in pairs midway between the west
+tiles' pin tracks.
+
+Clock arrivals. Each branch's arrival at its head was read on run 29's
+global-routed database, as the clock stage measures it, and on the routed
+database with sign-off's extraction (slow corner):
+
+=================================  =============  ===========  ==========
+Branches                           Global route   Sign-off     Difference
+=================================  =============  ===========  ==========
+South tree, AXI gate               743, 804 ps    715, 766 ps  -28, -38 ps
+East spine, tiles and clusters     580 to 746 ps               -36 to -50 ps
+West spine, row 0                  639 to 820 ps               -39 to -53 ps
+West spine, row 1                  616 to 809 ps               -57 to -71 ps
+West spine, row 2                  618 to 788 ps               -75 to -105 ps
+West spine, row 3                  611 to 778 ps               -96 to -138 ps
+North strip                        804, 817 ps    684, 712 ps  -121, -105 ps
+=================================  =============  ===========  ==========
+
+The branches were balanced on the global-route figures, so at sign-off the
+west spine's upper rows and the north strip came early: the north link
+registers 58 ps before the mean (port skew), the capture clocks of the
+clamp stages in row 3 and of W3's config inputs early (setup), and the
+north link registers' launch early into E3 (hold). Run 30 corrects the
+measured times of those branches by their excess over the common error.
+The fast corner shows the same pattern (13 to 28 ps common, up to 98 ps at
+row 3).
+
+Crossings. The south tree and the clk_axi branch diverged at the root, each
+behind some 700 ps of its own pads, and the 5% derates on those separate
+paths cost the clk_core to clk_axi crossings 70 ps of hold; the flow leaves
+their hold to sign-off. In run 30 both branches share the pads that both
+need.
+
+Slew. The 52 pins over the slew limit are mostly port nets: the port
+buffers were placed at the centroid of their nets, and scan_out_west[3]'s
+buffer drove 250 um of wire to its port. Run 30 starts every port buffer at
+its port.
+
+Drop. On run 29's global-routed database scripts/ir_maps read VDD 2.25% and
+VSS 2.14% at peak: 6 mV in the M2 rails between the image RAMs, whose M5
+straps stood 5.4 um apart, and 5 mV between the east clusters' M7 pins and
+M8 straps 10 um apart. With run 30's grid (M5 straps in pairs every
+2.592 um, M8 every 5 um, the RAMs' M5 every 2.0 um) laid on the same
+database, it reads the figures below (estimate, default activity).
+
+========  ==================  ==================
+Rail      Run 29 grid         Run 30 grid
+========  ==================  ==================
+VDD       2.25%               1.34%
+VDD_SW    1.56%               1.54%
+VSS       2.14%               1.13%
+========  ==================  ==================
+
+Flat timing of runs 22 and 29 read the config bus into W3 at -100 ps
+against -55 ps with the tile's views, which leaves 45 ps between the two on
+that path; the crossings' hold agreed with sign-off to the picosecond.

@@ -45,3 +45,5 @@ The runs are listed below.
    "25", "quad", "west spine in the channel west of the tiles", "global route, stopped (AXI gate enable)", "-97.5", "-", "-", "0", "-", "-", "quad_clock_plan.rst"
    "26", "quad", "east cluster leaves at the row gap, pads ahead of both gates", "global route, stopped by GRT-0232 in hold repair of the AXI read data", "-", "-", "-131", "-", "-", "-", "quad_clock_plan.rst"
    "27", "quad", "clk_axi pads behind its gate", "GDS and sign-off run, SIGNOFF FAIL (global route: -17.5 ps setup at the AXI gate's enable, +8.1 ps hold)", "-282.7", "-2,408", "-79.6", "0", "41", "777", "quad_signoff.rst"
+   "28", "quad", "routed tile's views; V6 cut pitch; edge rows out; VSS joined; clusters at exact pitch; register trees by side; clusters 60 ps ahead; slew limit at every pin", "global route (stopped three times before: PDN-0179, an empty net list, DRT-0073 at off-track tile pins); detailed route stopped for run 29", "-130.9", "-", "+6.5", "0", "-", "-", "quad_closure.rst"
+   "29", "quad", "clk_axi pads ahead of its gate, east enable register on its own branch", "GDS and sign-off run, SIGNOFF FAIL (global route: -8.0 ps setup, +5.2 ps hold)", "-94.5", "-1,751", "-70.5", "0", "15", "-", "quad_closure.rst"
