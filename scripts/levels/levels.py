@@ -181,7 +181,8 @@ def final_spef(level, stage, database, corner, signoff=None):
     """Extracted parasitics of a routed level, or None before routing."""
     if stage != "6_final":
         return None
-    candidates = [signoff_dir(level, signoff) / "parasitics" / f"{corner}.spef",
+    signoff_corner = {"slow": "SS", "typical": "TT", "fast": "FF"}.get(corner, corner)
+    candidates = [signoff_dir(level, signoff) / "parasitics" / f"{signoff_corner}.spef",
                   database.parent / "6_final.spef"]
     for path in candidates:
         if path.is_file() and path.stat().st_size > 0:

@@ -22,43 +22,53 @@ the databases.
 
 ## Targets and results
 
-The tile is signed off: `signoff run signoff/mnr_tile.toml` gives SIGNOFF
-PASS on run 22 (runs/signoff_mnr_tile.txt), built from the tile's RTL and flow
-of commit 8bbdec4 and judged with the configuration of commit 1bd1d5f. The
-quadrant is not signed off. Its first whole sign-off run, on run 27 (built
-from the quadrant's flow of commit 978c944 with the tile's views from its
-clock-tree stage, and judged with the configuration of commit c81c825 and
-the routed tile's views), gives SIGNOFF FAIL (runs/quad_signoff.rst,
-runs/signoff_mnr_quad.txt). The bench figures come from commit a44cd52.
+The tile is signed off: `signoff run signoff/mnr_tile.toml --record` gives
+SIGNOFF PASS on run 22 (runs/signoff_mnr_tile.txt), built from the tile's RTL
+and flow of commit 8bbdec4 and judged again at commit 5f2e06a with the
+outline goal. The quadrant is not signed off. Its latest whole sign-off run,
+on run 29 (built from the flow of commit c087e9a on the routed tile's views),
+gives SIGNOFF FAIL (runs/quad_closure.rst, runs/signoff_mnr_quad.txt); every
+miss is in signoff/pending. Run 30, with the fixes that run 29's misses asked
+for, was still being built when these figures were written. The bench
+figures come from commit a44cd52.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile cells, placed (no taps) | about 22,800 | 22,857 at SLOTS = 30 | runs/slots_sizing.rst |
-| Tile outline | 3:1 strip, 52% utilization | 53.24 x 155.52 um; 4,004 um2 of cells, 51.5% of the core | sign-off, run 22 |
+| Tile cells, placed (no taps) | about 22,800 | 22,857 at SLOTS = 30 before the tree; 24,636 routed | runs/slots_sizing.rst, sign-off, run 22 |
+| Tile outline | 3:1 strip, 52% utilization, at most 8,300 um2 | 53.24 x 155.52 um (8,280 um2); 4,004 um2 of cells, 51.5% of the core | sign-off, run 22 |
 | Tile setup / hold | no negative slack, slow and fast corners | +7.3 ps (slow) / +3.6 ps (fast), every mode | sign-off, run 22 |
 | Tile clock | skew at the registers | 272 ps latency, 42 ps skew, 24 ps at port registers | sign-off, run 22 |
 | Tile routing, DRC, LVS | clean | clean | sign-off, run 22 |
 | Tile static IR | 0.4% at peak | 0.31% (11.5 mW on the workload) | sign-off, run 22 |
-| Quadrant routing | clean | 41 router violations (M6 shorts over image RAM 0, M5 spacing in two row gaps) | sign-off, run 27 |
-| Quadrant DRC / LVS | clean | DRC: 34,352 markers on a fifth of the die, 33,772 of them V6 spacing in the grid's via stacks; LVS: 5 shorts, VSS open at the first row | sign-off, run 27 |
-| Quadrant setup, slow corner | 0.943 ns, no negative slack | -282.7 ps (east tile outputs to the east clusters) | sign-off, run 27 |
-| Quadrant hold, fast corner | no negative slack | -79.6 ps (tile inputs, against the routed tile's views) | sign-off, run 27 |
-| Quadrant clock structure | balanced branches at both corners | 45 ps spread (slow), 72 ps (fast) on a trial route; port skew 55.9 ps against 47.2 ps | runs/quad_clock_plan.rst, sign-off, run 27 |
-| Static IR, quadrant | 2.0% at peak | VDD 2.08%, VDD_SW 1.95% (sign-off; VSS not solved, not in one piece); 1.93% / 1.56% (scripts/ir_maps) | sign-off, run 27 |
-| Static IR with the tile's own drop | 2.4% at peak | VDD 2.24%, VDD_SW 1.87% (scripts/ir_maps) | run 27 |
+| Quadrant outline and macros | at most 293,000 um2, every macro inside the die, channels at most 10 um | 420 x 694.17 um (291,551 um2); channels 3.364 to 3.392 um; macros pass | sign-off, run 29 |
+| Quadrant supply grid | every pin on its net, each net in one piece | pass (VSS joined across the domains) | sign-off, run 29 |
+| Quadrant routing / LVS | clean | 15 router violations and 1 short, all in the row gap between W1 and W2 | sign-off, run 29 |
+| Quadrant DRC | no class beyond a stock block's | DRC_FIGURE | sign-off, run 29 |
+| Quadrant setup, slow corner | 0.943 ns, no negative slack | -94.5 ps (power controller's reset stage to the clamp stages) | sign-off, run 29 |
+| Quadrant hold | no negative slack | -70.5 ps (slow) and -32.2 ps (fast), clk_core to clk_axi crossings | sign-off, run 29 |
+| Quadrant clocks | port registers within 47.2 ps of the mean; clock slew at most 60 ps (typical) | 58.1 ps (north link registers); 93.9 ps at 2 pins | sign-off, run 29 |
+| Quadrant slew | 320 ps | 1.0 ns at scan_out_west[3], 52 pins | sign-off, run 29 |
+| Static IR, quadrant | 2.0% at peak per rail | VDD 2.34%, VSS 3.76%, VDD_SW within | sign-off, run 29 |
+| Static IR, run 30's grid (estimate) | 2.0% at peak per rail | VDD 1.34%, VDD_SW 1.54%, VSS 1.13% on run 29's global-routed database | scripts/ir_maps, runs/quad_closure.rst |
 | Tile throughput | 128 bits a cycle | 128 | tile bench, workload |
 | Quadrant throughput | 1,024 bits a cycle | 1,024 | quadrant bench, workload |
 | Hop latency | 3 cycles at most | 3 (2 pin to pin through a bypassed port) | both benches, workload |
-| SLVT share per level | at most 25% | 0% at both levels | scripts/figures, runs 22 and 27 |
-| Flat timing of the routed pair | no negative slack | setup -307 ps (tile E0 to cluster E0; -267 ps on the west config bus into W3's tables), hold -96 ps (north link registers into E3) | scripts/flat_timing, runs 22 and 27 |
-| Flat clock balance | skew at all registers | 169 ps over all registers at the slow corner; neighbouring tile rows within 37 ps | scripts/figures, runs 22 and 27 |
-| Scan shift | every chain flushed, east on and off | pass on the routed netlists | scripts/scan_shift, runs 22 and 27 |
-| Four-state reset and power cycle | no control output unknown after reset | pass on the routed netlists | scripts/reset_x, scripts/power_cycle, runs 22 and 27 |
+| SLVT share per level | at most 25% | 0% at both levels | scripts/figures, runs 22 and 29 |
+| Flat timing of the routed pair | no negative slack | setup -100 ps (west config bus into W3's table clock gates), hold -71 ps (slow) and -32 ps (fast) on the clk_axi crossings | scripts/flat_timing, runs 22 and 29 |
+| Flat clock balance | skew at all registers | 221 ps over all registers at the slow corner (top registers 604 to 824 ps, where the east gate's enable register is padded 200 ps ahead on purpose; tile registers 668 to 802 ps); neighbouring tile rows within 34 ps | scripts/figures, runs 22 and 29 |
+| Scan shift | every chain flushed, east on and off | pass | scripts/scan_shift, runs 22 and 29 |
+| Four-state reset | no control output unknown after reset | pass | scripts/reset_x, runs 22 and 29 |
+| Four-state power cycle | no VDD flop or top output unknown; workload after reload; the review's restore cases | pass (three scenarios, gate level) | scripts/power_cycle, runs 22 and 29 |
+
+Static IR figures of the quadrant rest on the typical-only views of the
+image RAM and the clusters, and timing through those macros on their views
+derated by 10%; both are estimates.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface and design-review table.
+- Specification, interface, design-review table and integration notes
+  (doc/integration.rst).
 - RTL of both levels; SLOTS set from the placed cell count. The RTL is frozen
   at commit a44cd52 (doc/specification.rst, section 1): later RTL changes
   need a reason from a report, a review or a failing test.
@@ -68,28 +78,31 @@ Closed:
   their bars.
 - Constraints of every mode at both levels; early sign-off of both levels.
 - The tile, signed off in all three modes (run 22), with its views written
-  from the routed database one corner a session. Outline 53.24 x 155.52 um,
-  4,004 um2 of cells.
-- The quadrant to GDS and a whole sign-off run in all three modes (run 27);
-  the project's scan, reset, power-cycle, IR and figures scripts pass on it.
+  from the routed database one corner a session.
+- The quadrant's supply grid (VSS in one piece, no edge rows, V6 cut pitch)
+  and macro placement (every macro inside the die): both pass at sign-off
+  on run 29.
+- The project's scan-shift, four-state reset, power-cycle (with the review's
+  restore cases at gate level) and figures scripts pass on run 29.
+- `make handoff` builds the hand-off views of both levels with a manifest.
 
-Open (each with its figure in signoff/pending):
-- Quadrant routing and LVS: M6 shorts over image RAM 0 from its new M6
-  straps, and M5 spacing in the row gaps at W2 and W3.
-- Quadrant supply grid: the first row's VSS rail on the die's edge has no
-  via, the east half's ground is apart from the top's, and the grid's via
-  stacks break V6 spacing (DRC).
-- The east clusters end 16 nm beyond the die.
-- Quadrant timing: the quadrant must be built again on the routed tile's
-  views (hold -79.6 ps at tile inputs); the hold buffers of the east tile
-  to east cluster nets stand far from their rowless channel (setup
-  -282.7 ps, and the slew misses); port skew of the north link registers
-  and clock slew at some register trees.
-- Quadrant static IR, 2.08% at peak against 2.0% by sign-off.
-- Flat timing of the routed pair (scripts/flat_timing): the same east tile
-  to cluster and north link paths as sign-off, and the west config bus into
-  tile W3's tables (-267 ps), which the tile's view does not show at the
-  quadrant.
+Open (each with its figure in signoff/pending, causes in runs/quad_closure.rst):
+- Quadrant routing and LVS: M5 straps on the tiles' link tracks in one row
+  gap; run 30 puts the straps between those tracks.
+- Quadrant timing and clocks: the clock branches were balanced on
+  global-route estimates that lie 28 to 138 ps off sign-off's extraction,
+  unevenly by branch, which leaves port skew, setup of the long control
+  stages and of W3's config inputs, and hold into E3; the clk_core and
+  clk_axi branches diverged at the root, which costs their crossings 70 ps
+  of hold to on-chip variation. Run 30 corrects the estimates branch by
+  branch and shares the two branches' common pads.
+- Slew at port nets whose buffers stood away from their ports; run 30 starts
+  port buffers at their ports.
+- Quadrant static IR (VDD, VSS); run 30's grid reads within the share as an
+  estimate.
+- Flat timing: the same crossings, and 45 ps between flat and view timing on
+  W3's config inputs.
+- DRC_OPEN
 
 ## Using it
 
@@ -105,6 +118,7 @@ not contain. Only `SIGNOFF PASS` from `signoff run` is signed off.
 | `make tile-views` | the tile's LEF and one Liberty view a corner |
 | `make quad-place`, `make quad` | the quadrant to placement, or to GDS |
 | `make signoff` | every level from a clean build, `signoff run` on each, and the project's own scripts |
+| `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF per corner and SDC per mode of both levels, with the UPF and the cluster views, into build/handoff with MANIFEST.tsv |
 
 Under load, signoff's mutant runner has once failed to start a bench script
 that it had just written ("Text file busy"); CI then repeats that step once

@@ -18,8 +18,11 @@ A level's database is the newest of 6_final, 5_3_fillcell, 5_2_route,
 5_1_grt, 4_cts and 3_place in its results folder, or the one given by
 `--tile-odb` or `--quad-odb`. At 6_final the netlist and the SPEF of the
 corner come from the level's sign-off output (`layout/final.v`,
-`parasitics/CORNER.spef`) or from the flow's `6_final.v` and
-`6_final.spef`, and a missing one fails the run. Before that the netlist
+`parasitics/SS.spef` or `FF.spef`) or from the flow's `6_final.v` and
+`6_final.spef`, and a missing one fails the run. In shift the session sets
+the test enable of the clk_axi gate to 0, because the timer passes no clock
+edge through a clock gate whose test enable is held at 1, and clk_axi would
+lose the latency ahead of its gate. Before that the netlist
 is written from the database and the wires are estimated from placement,
 and the output says so. Work files go to `build/scripts/flat_timing/`, or
 to `MNR_SCRIPTS_WORK` when it is set.
