@@ -238,6 +238,21 @@ VDD_SW    1.56%               1.54%
 VSS       2.14%               1.13%
 ========  ==================  ==================
 
+DRC. The deck ran on 588 of the die's windows in 82 minutes and found 857
+markers, none of them V6 spacing (33,772 in run 27):
+
+::
+
+  fail rule/M6.W.2: 810 of 'Max. vertical width of M6 : 640nm' at (200.52, 41.60) ...
+  fail rule/V7.M7.EN.1: 46 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (261.61, 376.22) ...
+  fail rule/M5.AUX.3: 1 of 'M5 may not bend' at (129.86, 368.89)
+
+The M6 width markers stand where the image RAMs' M5 straps end under the M8
+strap over the RAMs' top edge, and the stack's M6 pad takes the strap's full
+1.6 um. The V7 enclosure markers stand at pdngen's repair straps in the
+channels east of W1 and west of the east tiles, where an M8 strap ends over
+an M5 strap. The bend is the short in the W1-W2 gap.
+
 Flat timing of runs 22 and 29 read the config bus into W3 at -100 ps
 against -55 ps with the tile's views, which leaves 45 ps between the two on
 that path; the crossings' hold agreed with sign-off to the picosecond.

@@ -43,7 +43,7 @@ figures come from commit a44cd52.
 | Quadrant outline and macros | at most 293,000 um2, every macro inside the die, channels at most 10 um | 420 x 694.17 um (291,551 um2); channels 3.364 to 3.392 um; macros pass | sign-off, run 29 |
 | Quadrant supply grid | every pin on its net, each net in one piece | pass (VSS joined across the domains) | sign-off, run 29 |
 | Quadrant routing / LVS | clean | 15 router violations and 1 short, all in the row gap between W1 and W2 | sign-off, run 29 |
-| Quadrant DRC | no class beyond a stock block's | DRC_FIGURE | sign-off, run 29 |
+| Quadrant DRC | no class beyond a stock block's | 857 markers on a fifth of the die (810 M6 width at the image RAMs' via stacks, 46 V7 enclosure, 1 M5 bend); no V6 spacing marker left of run 27's 33,772 | sign-off, run 29 |
 | Quadrant setup, slow corner | 0.943 ns, no negative slack | -94.5 ps (power controller's reset stage to the clamp stages) | sign-off, run 29 |
 | Quadrant hold | no negative slack | -70.5 ps (slow) and -32.2 ps (fast), clk_core to clk_axi crossings | sign-off, run 29 |
 | Quadrant clocks | port registers within 47.2 ps of the mean; clock slew at most 60 ps (typical) | 58.1 ps (north link registers); 93.9 ps at 2 pins | sign-off, run 29 |
@@ -102,7 +102,9 @@ Open (each with its figure in signoff/pending, causes in runs/quad_closure.rst):
   estimate.
 - Flat timing: the same crossings, and 45 ps between flat and view timing on
   W3's config inputs.
-- DRC_OPEN
+- Quadrant DRC: M6 pads of the image RAMs' via stacks taller than M6 may
+  be, and V7 enclosure at pdngen's repair straps; run 30 has no repair
+  straps in the channels beside the west tiles.
 
 ## Using it
 
