@@ -36,10 +36,20 @@ are recorded in runs/slots_sizing.rst and runs/quad_placement.rst.
 ============  ========  ==========================  =============  ===============================  =================================
 Level         Module    Instances                   Planned cells  Measured cells                   Routing layers
 ============  ========  ==========================  =============  ===============================  =================================
-Tile          mnr_tile  8, u_tile_w0 to u_tile_e3   22,800 placed  22,857 placed, taps excluded     M1 to M6
+Tile          mnr_tile  8, u_tile_w0 to u_tile_e3   22,800 placed  22,857 placed before the tree,   M1 to M6
+                                                                   24,636 routed (run 22)
 Quadrant top  mnr_quad  1                           9,000 placed   2,663 placed before repair,      M1 to M7 signal, M8 and M9 supply
-                                                                   top logic only
+                                                                   6,025 routed (run 29)
 ============  ========  ==========================  =============  ===============================  =================================
+
+As placed and routed, the quadrant holds 8 x 24,636 + 6,025 = 203,113 cells
+besides the twelve clusters and five RAMs, against about 191,000 planned,
+taps and fill excluded. The top is smaller than its estimate because the
+master copy of all eight schedules sits in the five image RAMs rather than
+in flops, which would have added about 25,000 cells. Of its 6,025 routed
+cells, 3,093 are its logic, 1,135 hold buffers, 893 repair buffers, 628
+clock cells (447 of them the pad buffers of the balanced branches) and 276
+port buffers.
 
 The main figures of the quadrant are listed below.
 
@@ -1007,7 +1017,7 @@ Table writes  config inputs reach the table flops and the   write decode at the 
 Slot start    sync_start must reach eight tiles on one      sync_in from the die, equal register depth to each
               cycle, and four quadrants must share slot 0   tile, repeaters in the VDD channels within the
                                                             0.400 ns budget
-Clamps        clamps sit in 3.378 um channels on cluster     clamp delay inside the 0.538 ns cluster path
+Clamps        clamps sit in 3.4 um channels on cluster       clamp delay inside the 0.538 ns cluster path
               paths                                         budget, clamps and their stages placed beside the
                                                             east tiles' west pins by the seeded placement
 Top timing    control bits and buses cross the whole        control stages beside their loads, top timing
