@@ -1017,7 +1017,7 @@ Table writes  config inputs reach the table flops and the   write decode at the 
 Slot start    sync_start must reach eight tiles on one      sync_in from the die, equal register depth to each
               cycle, and four quadrants must share slot 0   tile, repeaters in the VDD channels within the
                                                             0.400 ns budget
-Clamps        clamps sit in 3.4 um channels on cluster       clamp delay inside the 0.538 ns cluster path
+Clamps        clamps sit in 3.4 um channels on cluster      clamp delay inside the 0.538 ns cluster path
               paths                                         budget, clamps and their stages placed beside the
                                                             east tiles' west pins by the seeded placement
 Top timing    control bits and buses cross the whole        control stages beside their loads, top timing
