@@ -49,6 +49,7 @@ figures come from commit a44cd52.
 | Quadrant clocks | port registers within 47.2 ps of the mean; clock slew at most 60 ps (typical) | 58.1 ps (north link registers); 93.9 ps at 2 pins | sign-off, run 29 |
 | Quadrant slew | 320 ps | 1.0 ns at scan_out_west[3], 52 pins | sign-off, run 29 |
 | Static IR, quadrant | 2.0% at peak per rail | VDD 2.34%, VSS 3.76%, VDD_SW within | sign-off, run 29 |
+| IR maps at 1.25 x peak with the tile's own drop | 3% per rail | VDD 3.20%, VDD_SW 2.34%, VSS 3.06% | scripts/ir_maps, runs 22 and 29 |
 | Static IR, run 30's grid (estimate) | 2.0% at peak per rail | VDD 1.34%, VDD_SW 1.54%, VSS 1.13% on run 29's global-routed database | scripts/ir_maps, runs/quad_closure.rst |
 | Tile throughput | 128 bits a cycle | 128 | tile bench, workload |
 | Quadrant throughput | 1,024 bits a cycle | 1,024 | quadrant bench, workload |
