@@ -32,7 +32,8 @@ def level_inputs(level, arguments, corner, notes):
             raise ScriptError(f"{level}: give both a netlist and a SPEF, or neither")
         netlist = levels.require_file(netlist_given, f"{level} netlist")
         spef = levels.require_file(spef_given, f"{level} SPEF")
-        stage = arguments.given_stage
+        # A netlist with its SPEF comes from a routed level.
+        stage = "6_final"
         return {"stage": stage, "netlist": netlist, "spef": spef, "estimated": False}
 
     stage, database = levels.find_database(level, override)
