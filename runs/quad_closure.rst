@@ -256,3 +256,29 @@ an M5 strap. The bend is the short in the W1-W2 gap.
 Flat timing of runs 22 and 29 read the config bus into W3 at -100 ps
 against -55 ps with the tile's views, which leaves 45 ps between the two on
 that path; the crossings' hold agreed with sign-off to the picosecond.
+
+Clock trim after routing (probe on run 29)
+------------------------------------------
+
+A probe on a copy of run 29's sign-off database, timed one corner a session
+on sign-off's extraction, swapped pad buffers from RVT to LVT (same
+footprint and pins, so no wire changes) to speed up the branches that came
+late. A pad in a chain gains 5.1 to 6.8 ps at the slow corner and 1.7 to
+2.6 ps at the fast corner, about three times as much at the slow corner, so
+no swap set brings a branch to the mean at both corners. Swapping 243 of the
+447 pads gave the figures below. Nothing of this is in the flow yet, and the
+database was not streamed or signed off.
+
+==============================  ===============  ===============
+Check                           Run 29           After the swaps
+==============================  ===============  ===============
+Port skew, slow / fast corner   58.1 / 19.4 ps   24.7 / 24.3 ps
+Setup, slow corner              -94.5 ps         -56.9 ps
+clk_core to clk_axi hold        -70.5 / -32.2    -31.4 / -19.8 ps
+clk_axi to clk_core hold        -1.2 / -12.2     -17.3 / -17.2 ps
+Hold into E3, fast corner       -28.7 ps         -26.7 ps
+==============================  ===============  ===============
+
+The two crossing directions fail between the same pair of branches, so
+delays on the branches can only trade them against each other; the
+crossings need common clock path (run 30) or hold buffers on their data.
