@@ -282,3 +282,19 @@ Hold into E3, fast corner       -28.7 ps         -26.7 ps
 The two crossing directions fail between the same pair of branches, so
 delays on the branches can only trade them against each other; the
 crossings need common clock path (run 30) or hold buffers on their data.
+
+Run 30 at detailed routing
+--------------------------
+
+Run 30 carries the fixes above: the branch corrections measured on run 29,
+shared pads for the south tree and the clk_axi gate, port buffers at their
+ports, leaf clusters within 40 um, M5 straps in pairs between the west
+tiles' pin tracks every 2.592 um, M8 straps every 5 um and the RAMs' M5
+straps every 2.0 um. Its global route had no overflow, -22.9 ps of setup
+(AXI read data) and -6.6 ps of hold at the next-quadrant inputs in the
+flow's estimate. Its detailed route went 1,852, 361, 325, 159, 130, 123,
+101, 93, 93, 87, 87, 78, 78 and 72 violations in 14 iterations, against
+run 29's 15. At the fifth iteration 116 of its 123 violations were M6
+spacing and shorts over the image RAMs, where the RAM grid's via stacks to
+the denser M8 straps leave the RAMs' pin wiring too little M6. The row gaps
+over the west tiles were clean.
