@@ -298,3 +298,35 @@ run 29's 15. At the fifth iteration 116 of its 123 violations were M6
 spacing and shorts over the image RAMs, where the RAM grid's via stacks to
 the denser M8 straps leave the RAMs' pin wiring too little M6. The row gaps
 over the west tiles were clean.
+
+Run 30 at sign-off (partial)
+----------------------------
+
+Run 30 reached GDS at 04:50 of the session's clock. ``signoff run
+signoff/mnr_quad.toml --only ... --out build/signoff/quad30`` ran every
+check except drc, bench, coverage, mutants and rtl (the RTL is unchanged
+since run 29's whole run, which passed those but drc), and was not recorded.
+Against run 29:
+
+==================================  ======================  ======================
+Check                               Run 29                  Run 30
+==================================  ======================  ======================
+Supply grid, macros                 pass                    pass
+Static drop VDD / VDD_SW / VSS      2.34 / within / 3.76%   within / 2.01 / within
+LVS                                 1 short                 4 shorts over the RAMs
+Setup, slow corner                  -94.5 ps (80 paths)     -83.0 ps (91 paths)
+Hold, slow / fast corner            -70.5 / -32.2 ps        -54.1 / -39.8 ps
+Port skew, slow corner              58.1 ps                 61.8 ps
+Clock slew, typical corner          93.9 ps at 2 pins       182.2 ps at 25 pins
+Slew, slow corner                   52 pins, 1.0 ns         38 pins, 476 ps
+Gate-level simulation               pass                    4 runs fail on seed 2
+==================================  ======================  ======================
+
+The grid fixed the drop on VDD and VSS, and the port buffers most of the
+slew. The branch corrections measured on run 29 did not carry over: run 30's
+grid changed the global-route estimates they corrected, and the north link
+registers still came 62 ps early. The worst clock slew is now at the AXI
+enable register, behind the pads shared with the clk_axi gate. Four runs of
+the gate-level bench fail on the final netlist with seed 2 ("AXI outputs not
+low during the AXI reset", cycle 7); run 29's final netlist passed all of
+them, and the cause was not found in the session.
