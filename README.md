@@ -14,7 +14,7 @@ cluster black boxes and five image RAMs. doc/specification.rst is the
 specification, doc/interface.rst fixes every port and register, and
 doc/design_review.rst lists the faults found in the plan and their tests.
 
-![Routed quadrant (run 29): five macro columns with the tiles' M7 straps and the clusters' M7 pins, the south band with the image RAMs and the top logic, the VDD_SW region (blue) with its blocked channel and row gaps (red)](runs/quad_routed.png)
+![Routed quadrant (run 30): five macro columns with the tiles' M7 straps and the clusters' M7 pins, the south band with the image RAMs and the top logic, the VDD_SW region (blue) with its blocked channel and row gaps (red)](runs/quad_routed.png)
 
 The routed tile (run 22, M3 to M6) is in runs/tile_routed.png. Both
 pictures were drawn by flow/common/layout_picture.py from DEF written out of
@@ -28,9 +28,11 @@ and flow of commit 8bbdec4 and judged again at commit 5f2e06a with the
 outline goal. The quadrant is not signed off. Its latest whole sign-off run,
 on run 29 (built from the flow of commit c087e9a on the routed tile's views),
 gives SIGNOFF FAIL (runs/quad_closure.rst, runs/signoff_mnr_quad.txt); every
-miss is in signoff/pending. Run 30, with the fixes that run 29's misses asked
-for, was still being built when these figures were written. The bench
-figures come from commit a44cd52.
+miss is in signoff/pending. Run 30, built from the flow of commit 76f5eb1 with the fixes
+that run 29's misses asked for, reached GDS at the end of the session; a
+partial sign-off run on it (every check but drc, bench, coverage, mutants and
+rtl, not recorded) is compared with run 29 in runs/quad_closure.rst and
+gives the run 30 rows below. The bench figures come from commit a44cd52.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -50,6 +52,10 @@ figures come from commit a44cd52.
 | Quadrant slew | 320 ps | 1.0 ns at scan_out_west[3], 52 pins | sign-off, run 29 |
 | Static IR, quadrant | 2.0% at peak per rail | VDD 2.34%, VSS 3.76%, VDD_SW within | sign-off, run 29 |
 | IR maps at 1.25 x peak with the tile's own drop | 3% per rail | VDD 3.20%, VDD_SW 2.34%, VSS 3.06% | scripts/ir_maps, runs 22 and 29 |
+| Static IR, quadrant, run 30 | 2.0% at peak per rail | VDD and VSS within, VDD_SW 2.01% | partial sign-off, run 30 |
+| Quadrant setup / hold, run 30 | no negative slack | setup -83.0 ps; hold -54.1 ps (slow), -39.8 ps (fast) | partial sign-off, run 30 |
+| Quadrant clocks, run 30 | as above | port skew 61.8 ps; clock slew 182 ps at 25 pins | partial sign-off, run 30 |
+| Gate-level bench, run 30 | every run passes | 4 runs fail with seed 2 on the final netlist | partial sign-off, run 30 |
 | Static IR, run 30's grid (estimate) | 2.0% at peak per rail | VDD 1.34%, VDD_SW 1.54%, VSS 1.13% on run 29's global-routed database | scripts/ir_maps, runs/quad_closure.rst |
 | Tile throughput | 128 bits a cycle | 128 | tile bench, workload |
 | Quadrant throughput | 1,024 bits a cycle | 1,024 | quadrant bench, workload |
@@ -89,18 +95,25 @@ Closed:
 
 Open (each with its figure in signoff/pending, causes in runs/quad_closure.rst):
 - Quadrant routing and LVS: M5 straps on the tiles' link tracks in one row
-  gap; run 30 puts the straps between those tracks.
+  gap (run 29); run 30 cleared the gap but left 72 router violations and 4
+  shorts in M6 over the image RAMs, among the RAM grid's via stacks to the
+  denser M8.
+- Gate-level simulation of run 30's final netlist: 4 bench runs fail with
+  seed 2 (AXI outputs during the AXI reset); cause not found yet.
 - Quadrant timing and clocks: the clock branches were balanced on
   global-route estimates that lie 28 to 138 ps off sign-off's extraction,
   unevenly by branch, which leaves port skew, setup of the long control
   stages and of W3's config inputs, and hold into E3; the clk_core and
   clk_axi branches diverged at the root, which costs their crossings 70 ps
-  of hold to on-chip variation. Run 30 corrects the estimates branch by
-  branch and shares the two branches' common pads.
+  of hold to on-chip variation. Run 30's corrections, measured on run 29,
+  did not carry over to its changed grid (port skew 61.8 ps); a probe of pad
+  threshold swaps on run 29's routed database brought port skew to 24.7 ps
+  without rerouting (runs/quad_closure.rst), which points to a trim on
+  extracted parasitics after routing.
 - Slew at port nets whose buffers stood away from their ports; run 30 starts
   port buffers at their ports.
-- Quadrant static IR (VDD, VSS); run 30's grid reads within the share as an
-  estimate.
+- Quadrant static IR: run 30's grid brought VDD and VSS within the share
+  and left VDD_SW at 2.01%.
 - Flat timing: the same crossings, and 45 ps between flat and view timing on
   W3's config inputs.
 - Quadrant DRC: M6 pads of the image RAMs' via stacks taller than M6 may
