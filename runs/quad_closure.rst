@@ -330,3 +330,11 @@ enable register, behind the pads shared with the clk_axi gate. Four runs of
 the gate-level bench fail on the final netlist with seed 2 ("AXI outputs not
 low during the AXI reset", cycle 7); run 29's final netlist passed all of
 them, and the cause was not found in the session.
+
+The project's scripts on run 30: scan shift passes; the four-state reset
+and the power cycle fail on scan_out_top[0], unknown for 18 cycles from
+cycle 10 after reset, which run 29's netlist did not show; flat timing
+reads -83 ps of setup and -54 ps (slow) and -40 ps (fast) of hold, the same
+worst paths as sign-off in every mode. The partial run's goals check fails
+only because the bench, which measures the throughput and hop figures, was
+left out of it.

@@ -99,7 +99,9 @@ Open (each with its figure in signoff/pending, causes in runs/quad_closure.rst):
   shorts in M6 over the image RAMs, among the RAM grid's via stacks to the
   denser M8.
 - Gate-level simulation of run 30's final netlist: 4 bench runs fail with
-  seed 2 (AXI outputs during the AXI reset); cause not found yet.
+  seed 2 (AXI outputs during the AXI reset), and the project's four-state
+  reset and power-cycle scripts see scan_out_top[0] unknown after reset;
+  run 29's netlist passed all of them, and the cause was not found yet.
 - Quadrant timing and clocks: the clock branches were balanced on
   global-route estimates that lie 28 to 138 ps off sign-off's extraction,
   unevenly by branch, which leaves port skew, setup of the long control
