@@ -4,7 +4,16 @@
 
 PROJECT_DIR := $(CURDIR)
 BUILD       := build
-CORES       ?= 8
+
+# Threads of each level's flow, pinned so that a build repeats exactly:
+# the counts that built the signed-off tile and quadrant. CORES=N on the
+# command line sets both.
+TILE_CORES  ?= 14
+QUAD_CORES  ?= 10
+ifdef CORES
+TILE_CORES  := $(CORES)
+QUAD_CORES  := $(CORES)
+endif
 FLOW        := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile
 
 # The flow maps flops to DFFHQx4, which has no scan twin, and its own
@@ -14,7 +23,7 @@ DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TILE_WORK   := $(PROJECT_DIR)/$(BUILD)/mnr_tile
 TILE_FLOW   := $(FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/mnr_tile/config.mk \
                PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(TILE_WORK) \
-               NUM_CORES=$(CORES) DONT_USE_CELLS="$(DONT_USE)"
+               NUM_CORES=$(TILE_CORES) DONT_USE_CELLS="$(DONT_USE)"
 TILE_STAMP  := flow/common/stage_stamp.sh $(TILE_WORK) mnr_tile
 
 TILE_RTL    := rtl/mnr_defines.vh rtl/mnr_clock_gate.v rtl/mnr_tile_table.v \
@@ -84,7 +93,7 @@ tile-views:
 QUAD_WORK   := $(PROJECT_DIR)/$(BUILD)/mnr_quad
 QUAD_FLOW   := $(FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/mnr_quad/config.mk \
                PROJECT_DIR=$(PROJECT_DIR) WORK_HOME=$(QUAD_WORK) TILE_VIEWS=$(TILE_VIEWS) \
-               NUM_CORES=$(CORES) DONT_USE_CELLS="$(DONT_USE)"
+               NUM_CORES=$(QUAD_CORES) DONT_USE_CELLS="$(DONT_USE)"
 QUAD_STAMP  := flow/common/stage_stamp.sh $(QUAD_WORK) mnr_quad
 
 QUAD_RTL    := rtl/mnr_defines.vh rtl/mnr_stage.v rtl/mnr_sync.v rtl/mnr_clock_gate.v rtl/mnr_clamp.v \
@@ -97,7 +106,7 @@ quad-stamps:
 	    constraints/mnr_quad_functional.sdc $(wildcard $(TILE_VIEWS)/*) views/*.lef views/*.lib
 	@$(QUAD_STAMP) 2 flow/mnr_quad/macro_place.tcl flow/mnr_quad/io.tcl flow/mnr_quad/tapcell.tcl \
 	    flow/mnr_quad/pdn.tcl flow/mnr_quad/pdn_join.tcl flow/common/scan_swap.tcl
-	@$(QUAD_STAMP) 3 flow/common/scan_stitch.tcl flow/mnr_quad/scan_chains.tcl flow/mnr_quad/post_global_place.tcl flow/common/connect_supplies.tcl flow/mnr_quad/global_place.tcl flow/mnr_quad/config_trunk.tcl flow/mnr_quad/seed_place.tcl
+	@$(QUAD_STAMP) 3 flow/common/scan_stitch.tcl flow/mnr_quad/scan_chains.tcl flow/mnr_quad/post_global_place.tcl flow/common/connect_supplies.tcl flow/mnr_quad/global_place.tcl flow/mnr_quad/config_trunk.tcl flow/mnr_quad/link_place.tcl flow/mnr_quad/seed_place.tcl
 	@$(QUAD_STAMP) 4 flow/mnr_quad/clock_plan.tcl flow/mnr_quad/clock_balance.tcl flow/mnr_quad/post_cts.tcl \
 	    flow/common/post_cts.tcl
 	@$(QUAD_STAMP) 5 flow/mnr_quad/config.mk flow/mnr_quad/global_route.tcl

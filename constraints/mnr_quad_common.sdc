@@ -138,8 +138,22 @@ set_load 5 [get_ports {next_west_out[*] next_east_out[*]}]
 # ---------------------------------------------------------------------------
 source /opt/signoff/sdc.tcl
 
+# A flat session of both levels would count the tiles' registers as the
+# level's own and move the reference, so it names the registers that the
+# level's sign-off chose, in MNR_PORT_REFERENCE as clock and pin pairs.
+proc port_reference {clock} {
+    if {[info exists ::env(MNR_PORT_REFERENCE)] && [dict exists $::env(MNR_PORT_REFERENCE) $clock]} {
+        set pin [get_pins -quiet [dict get $::env(MNR_PORT_REFERENCE) $clock]]
+        if {[llength $pin] != 1} {
+            error "mnr_quad_common.sdc: reference register of $clock not found"
+        }
+        return [list -clock $clock -reference_pin $pin]
+    }
+    return [at_mean_arrival $clock]
+}
+
 # AXI4-Lite
-set axi_outside [at_mean_arrival clk_axi]
+set axi_outside [port_reference clk_axi]
 set axi_inputs [get_ports -filter "direction == input" s_axi_*]
 set axi_outputs [get_ports -filter "direction == output" s_axi_*]
 set_input_delay {*}$axi_outside -max 940 $axi_inputs
@@ -147,7 +161,7 @@ set_input_delay {*}$axi_outside -min 0 $axi_inputs
 set_output_delay {*}$axi_outside -max 940 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
-set core_outside [at_mean_arrival clk_core]
+set core_outside [port_reference clk_core]
 
 # Next quadrant links
 set next_inputs [get_ports {next_west_in[*] next_east_in[*]}]

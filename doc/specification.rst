@@ -865,6 +865,14 @@ at full weight, so that it lands beside its loads. Each cell is then moved out
 of any macro or blockage to the nearest free edge. Detailed placement legalizes
 the result, and the stock global placer runs in incremental mode and keeps it.
 
+The 64 south link registers are placed before that, by
+``flow/mnr_quad/link_place.tcl``, in the south band under the tile pin that
+each one drives, and stand fixed through global placement. A link register
+replaces the receiving tile's input register, so the wire to that tile lies on
+the bypassed path into its first crossbar stage, which has 0.300 ns outside the
+tile, while the sending side has 0.683 ns. Placed by their nets alone, the
+registers stood half way between W0 and E0 (runs/quad_closure.rst, run 41).
+
 9. Budgets
 ==========
 

@@ -7,4 +7,5 @@
 set_dont_use $::env(DONT_USE_CELLS)
 buffer_ports
 source $::env(PROJECT_DIR)/flow/mnr_quad/config_trunk.tcl
+source $::env(PROJECT_DIR)/flow/mnr_quad/link_place.tcl
 source $::env(PROJECT_DIR)/flow/mnr_quad/seed_place.tcl

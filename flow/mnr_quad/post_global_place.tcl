@@ -9,13 +9,22 @@ source $::env(PROJECT_DIR)/flow/mnr_quad/scan_chains.tcl
 # them and detailed placement legalizes them with every other cell; the
 # flow removes no buffer (SKIP_BUFFER_REMOVAL in config.mk).
 set released 0
+set links 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match config_trunk_* [$inst getName]]} {
     $inst setPlacementStatus PLACED
     incr released
   }
+  # The south link registers (link_place.tcl) likewise
+  if {[regexp {^u_link_(west|east)_south\.data_out} [$inst getName]] && [$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    incr links
+  }
 }
 if {$released == 0} {
   utl::error FLW 946 "post_global_place: no config chain repeaters found"
 }
-puts "post_global_place: $released config chain repeaters released to PLACED"
+if {$links != 64} {
+  utl::error FLW 953 "post_global_place: $links south link registers FIRM, expected 64"
+}
+puts "post_global_place: $released config chain repeaters and $links link registers released to PLACED"

@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import re
 import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
@@ -62,6 +63,36 @@ def session_inputs(arguments, corner, notes):
     return {"tile": tile, "quad": quad, "libraries": libraries, "propagated": propagated}
 
 
+# The quadrant's port budgets are taken against the register nearest the
+# mean clock arrival at the level's own registers. In a flat session the
+# tiles' registers count too, and that moved the reference 17 ps early on
+# run 40, so the session is given the registers that the level's sign-off
+# chose, from its written constraints of the same mode and corner.
+REFERENCE_LINE = re.compile(r"^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*"
+                            r"-reference_pin \[get_pins \{([^}]+)\}\]")
+
+
+def port_references(mode, corner, quad, arguments):
+    """{clock: pin} of the quadrant's port budgets, or {} before the clock tree."""
+    if quad["stage"] != "6_final" or arguments.ideal_clocks:
+        return {}
+    signoff_corner = {"slow": "SS", "typical": "TT", "fast": "FF"}[corner]
+    path = levels.signoff_dir("mnr_quad", arguments.quad_signoff) / "timing" / mode / \
+        signoff_corner / "effective.sdc"
+    levels.require_file(path, "quadrant sign-off constraints")
+    references = {}
+    for line in path.read_text().splitlines():
+        match = REFERENCE_LINE.match(line)
+        if not match:
+            continue
+        clock, pin = match.groups()
+        if references.setdefault(clock, pin) != pin:
+            raise ScriptError(f"two port reference registers for {clock} in {path}")
+    if "clk_core" not in references:
+        raise ScriptError(f"no port reference for clk_core in {path}")
+    return references
+
+
 def sdc_of(mode, arguments):
     if arguments.sdc:
         return levels.require_file(arguments.sdc, "constraints")
@@ -94,6 +125,10 @@ def run_session(mode, corner, inputs, arguments, threads, clocks=False):
         "SIGNOFF_MODE": mode,
         "PROJECT_DIR": levels.PROJECT_DIR,
     }
+    references = port_references(mode, corner, inputs["quad"], arguments)
+    if references:
+        env["MNR_PORT_REFERENCE"] = " ".join(f"{clock} {{{pin}}}" for clock, pin in
+                                             sorted(references.items()))
     _, seconds = levels.run_tool(levels.sta_command(SESSION, threads), out / "sta.log", env=env,
                                  timeout=arguments.timeout, marker="FLAT SESSION DONE")
     values = levels.read_values(results)
@@ -284,11 +319,15 @@ def selftest(arguments):
          ["--tile-spef", str(SELFTEST_DIR / "absent.spef")]),
         ("tile SPEF without one net", "nets without parasitics",
          ["--tile-spef", str(SELFTEST_DIR / "tile_missing_net.spef")]),
+        ("sign-off constraints without a port reference", "no port reference",
+         ["--tile-spef", str(SELFTEST_DIR / "tile.spef"),
+          "--quad-signoff", str(SELFTEST_DIR / "signoff_unreferenced")]),
     ]
     common = ["--tile-netlist", str(SELFTEST_DIR / "tile.v"),
               "--quad-netlist", str(SELFTEST_DIR / "quad.v"),
               "--quad-spef", str(SELFTEST_DIR / "quad.spef"),
               "--sdc", str(SELFTEST_DIR / "quad.sdc"),
+              "--quad-signoff", str(SELFTEST_DIR / "signoff"),
               "--modes", "functional", "--corners", "slow", "--jobs", "1", "--threads", "1",
               "--work", str(Path(arguments.work) / "selftest")]
     rejected = 0

@@ -24,7 +24,16 @@ the test enable of the clk_axi gate to 0, because the timer passes no clock
 edge through a clock gate whose test enable is held at 1, and clk_axi would
 lose the latency ahead of its gate. Before that the netlist
 is written from the database and the wires are estimated from placement,
-and the output says so. Work files go to `build/scripts/flat_timing/`, or
+and the output says so.
+
+The quadrant's port budgets are taken against the register nearest the mean
+clock arrival at the level's own registers. A flat session also counts the
+tiles' registers, and on run 40 that chose a register 17 ps earlier than
+sign-off's. At 6_final the session therefore reads the reference register of
+each clock from the quadrant sign-off's written constraints of the same mode
+and corner (`timing/MODE/SS/effective.sdc` or `FF`) and passes it to the SDC
+in `MNR_PORT_REFERENCE`. A missing file, or one without a reference for
+`clk_core`, fails the run. Work files go to `build/scripts/flat_timing/`, or
 to `MNR_SCRIPTS_WORK` when it is set.
 
 ## 2. Results
@@ -40,6 +49,7 @@ are in `sessions/MODE_CORNER/paths.rpt`.
 
 The run fails on any negative slack, on a cell without a library or
 module, on any net that has a load but no parasitics, and on a missing
-file or tool error. The self-test feeds it a small netlist once with a
-missing tile SPEF and once with a SPEF that lacks one net, and passes only
-if both runs fail for those reasons.
+file or tool error. The self-test feeds it a small netlist with a missing
+tile SPEF, with a SPEF that lacks one net, and with sign-off constraints
+that name no reference register, and passes only if all three runs fail for
+those reasons.
