@@ -295,6 +295,86 @@ if {[catch {repair_timing -hold -hold_margin 4 -verbose} message]} {
 }
 puts "eco_repair: after the hold repair (changed nets estimated), setup [worst max] ps, hold [worst min] ps"
 
+# Scan hops from clk_core into clk_axi
+# Where a chain passes from a clk_core register to a clk_axi register, the
+# hop has a functional hold check across the crossing, which this session
+# leaves out and the trim can only slow by a flavour swap: on run 41 the
+# hop from u_image_ram.ram_write_data[8] to u_axi_slave.command[0] read
+# -14.6 ps at the fast corner after the trim (run 40: +0.8 ps). The shift
+# data has over 600 ps of setup to spare there, so each such scan input
+# gets three buffers, about 35 ps at the fast corner.
+proc clock_registers {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isSequential]} {
+    return [list $inst]
+  }
+  set found {}
+  foreach out [$inst getITerms] {
+    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+      foreach load [[$out getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend found {*}[clock_registers $load]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc scan_source {iterm} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+set axi_gate [$block findInst u_clock_reset.u_axi_gate.u_cell]
+if {$axi_gate eq "NULL"} {
+  error "eco_repair: no clk_axi gate u_clock_reset.u_axi_gate.u_cell"
+}
+set axi_registers {}
+foreach load [[[$axi_gate findITerm GCLK] getNet] getITerms] {
+  if {[$load isInputSignal]} {
+    lappend axi_registers {*}[clock_registers $load]
+  }
+}
+if {[llength $axi_registers] == 0} {
+  error "eco_repair: no register behind the clk_axi gate"
+}
+set dbu [$block getDbUnitsPerMicron]
+set hops 0
+foreach register $axi_registers {
+  set scan_in [$register findITerm SI]
+  if {$scan_in eq "NULL"} {
+    continue
+  }
+  set source [scan_source $scan_in]
+  if {$source eq "" || ![[$source getMaster] isSequential] || $source in $axi_registers} {
+    continue
+  }
+  set box [$register getBBox]
+  set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  for {set step 1} {$step <= 3} {incr step} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins [$register getName]/SI] -location $location \
+      -buffer_name scan_hop_${hops}_$step -net_name scan_hop_${hops}_net_$step
+  }
+  puts "eco_repair: scan hop [$source getName] to [$register getName], 3 buffers"
+  incr hops
+}
+puts "eco_repair: $hops scan hops from clk_core into clk_axi ([llength $axi_registers] clk_axi registers)"
+
 # Only new and resized cells move
 set locked {}
 foreach inst [$block getInsts] {
