@@ -309,7 +309,9 @@ hand-off serves integration trials until it is. Flat timing of the routed
 pair misses by a few ps at two places (setup -1.6 ps into a tile's delay
 lanes from the south link, hold -3.6 ps in scan shift from the top scan
 input), listed with their figures in README.md and signoff/pending,
-which change with each run. The quadrant is built on the routed tile's
+which change with each run. The current flow (run 42, a clean build of
+commit 7872035) misses quadrant setup by 0.97 ps on one scan input path
+into E0, so a hand-off built from it is not signed off. The quadrant is built on the routed tile's
 views; the distributor reaches the tiles' config register sets through
 planned repeater chains, and its routed database passes through an ECO
 stage (useful skew at register groups, slew, setup and hold repair) and a

@@ -58,3 +58,5 @@ The runs are listed below.
    "38", "quad", "chain repeaters at the gaps' west ends; chain nets dont_touch, no pin swap or cloning in repair", "ECO stage's detailed route, stopped (routed before the ECO: -254.2 ps; chains climb 160 um of M3 a stage)", "-254.2", "-", "-", "0", "-", "-", "quad_closure.rst"
    "39", "quad", "chain repeaters in the channel beside the west tiles, at each row gap and half way up each row; leaf clusters of at most 16 sinks; crossing registers to RVT in the trim (tries a and b stopped: slow chains, GRT-0116)", "GDS and sign-off run, SIGNOFF OPEN: one slew pin (336.6 ps, a scan net round W2) open; setup, hold, clocks, IR, DRC, LVS and routing pass", "+27.0", "0", "+0.3", "0", "0", "1,016", "quad_closure.rst"
    "40", "quad", "run 39 with a detour stage after the ECO: buffers off their nets' way near the slew limit moved and their nets routed again (wire730, wire726)", "GDS and sign-off run, SIGNOFF PASS (29 groups)", "+14.4", "0", "+0.8", "0", "0", "1,016", "quad_closure.rst"
+   "41", "quad", "south link registers under the tile pins they drive; flat timing on sign-off's port reference; three buffers on each scan hop into a clk_axi register (second database)", "first database: GDS and trim (setup +0.5 ps, hold -14.6 ps fast on one scan hop); second database: ECO stage, cut off by a machine shutdown", "+0.5", "-", "-14.6", "0", "-", "-", "quad_closure.rst"
+   "42", "both", "commit 7872035 from a clean checkout on a new machine (make signoff)", "GDS and sign-off runs: tile SIGNOFF PASS (equal to run 34); quadrant SIGNOFF FAIL in slack alone (scan_in_east[3] to u_tile_e0/scan_in[3]); own scripts not run", "-0.97", "-0.97", "+1.16", "0", "0", "1,027", "quad_closure.rst"

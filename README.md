@@ -31,7 +31,12 @@ SIGNOFF PASS on run 34 (runs/signoff_mnr_tile.txt), the tile of commit
 a15cbde (with commits f69c9b2 and 2b249df) on run 34's views, ECO, detour
 and trim stages included: 29 groups pass. Flat timing of the routed pair,
 one of the project's own scripts, still misses by a few ps, and release
-1.0 has not been declared (below). The project's own scripts of the rows
+1.0 has not been declared (below). The flow of the current commits
+(7872035: south link registers beside their tiles, the scan-hop buffers)
+was built from a clean checkout as run 42: the tile gives SIGNOFF PASS
+again, and the quadrant SIGNOFF FAIL in slack alone, by 0.97 ps of setup
+on one path (runs/quad_closure.rst, run 42); the figures in the table
+below are run 40's unless a row says otherwise. The project's own scripts of the rows
 below ran on run 40's database, the IR maps and figures on runs 39 and 40
 alike.
 
@@ -106,14 +111,24 @@ Closed:
   (on run 40: PASS, 30 files listed in MANIFEST.tsv).
 
 Open (each with its figure in signoff/pending, causes in runs/quad_closure.rst):
+- Setup of the quadrant at the current flow, run 42 (clean build of
+  commit 7872035): -0.97 ps at the slow corner from the port
+  `scan_in_east[3]` to `u_tile_e0/scan_in[3]`, through five RVT hold
+  buffers on a path with +37 ps of hold at the fast corner. A timer probe
+  with two of them on LVT reads +19.9 ps setup and +31.3 ps hold; the swap
+  is not yet a flow step. Every other group of sign-off passes on run 42,
+  and the project's own scripts did not run on it.
 - Flat timing of the routed pair (scripts/flat_timing), run 40: setup
   -1.6 ps at the slow corner into `u_tile_e0`'s delay lanes from
   `u_link_east_south.data_out[21]`, and hold -3.6 ps in scan shift at the
   slow corner from the port `scan_in_top[0]`; every other mode and corner
   passes.
-- Release 1.0 has not been declared: it waits for `make signoff` from a
-  clean checkout and `signoff run --release` on both levels, with the
-  project's scripts passing.
+- Release 1.0 has not been declared: `make signoff` from a clean checkout
+  (run 42) did not pass at the quadrant, so `signoff run --release` was not
+  run.
+
+CI (`.ci/run` with an empty HOME, 4 threads) passed 11 of 11 steps at
+commit 6271aef.
 
 ## Using it
 
