@@ -127,7 +127,9 @@ quad-place-check:
 # corners in one session on the flow's routed database (5_3_fillcell.odb),
 # and writes 5_route.odb. detour.sh moves the buffers that stand off their
 # nets' way near the slew limit and routes their nets again. trim.sh then times the routed
-# quadrant one corner at a time and chooses clock pads to swap to LVT; the
+# quadrant one corner at a time and chooses clock pads to swap to LVT, and
+# then RVT buffers to LVT on paths short of setup at the slow corner where
+# hold stays met (trim_setup.tcl); the
 # finish step applies the list before it writes the final database,
 # netlist, SPEF and GDS.
 QUAD_TRIM   := $(QUAD_WORK)/trim

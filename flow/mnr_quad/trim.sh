@@ -140,6 +140,88 @@ if [[ -n $crossing_regs ]]; then
 fi
 
 # ---------------------------------------------------------------------------
+# Setup of paths through hold buffers
+# ---------------------------------------------------------------------------
+# Hold repair at two corners leaves some paths with chains of RVT buffers
+# that are long at the fast corner and short at the slow one: on run 42,
+# scan_in_east[3] into tile E0 missed setup at SS by 0.97 ps through five
+# of them, with +37 ps of hold at FF. For each endpoint under
+# TRIM_SETUP_MARGIN ps at SS, trim_setup.tcl swaps the slowest RVT buffers
+# or inverters of its worst path to their LVT twins (at most
+# TRIM_SETUP_STEPS an endpoint). Each swapped cell's worst hold path is
+# then timed at SS, FF and TT in the functional and scan shift modes, and a
+# swap whose hold falls under TRIM_HOLD_KEEP ps anywhere is left out.
+setup_margin=${TRIM_SETUP_MARGIN:-5}
+setup_steps=${TRIM_SETUP_STEPS:-4}
+hold_keep=${TRIM_HOLD_KEEP:-5}
+rm -f "$work"/setup_*
+awk -F'\t' -v margin="$setup_margin" '$1 == "end" && $2 == "max" && $3 < margin { print $7 }' \
+    "$work/after_SS.tsv" | sort -u > "$work/setup_ends.txt"
+echo "trim: $(wc -l < "$work/setup_ends.txt") endpoints under ${setup_margin} ps of setup at SS"
+if [[ -s $work/setup_ends.txt ]]; then
+    TRIM_TASK=choose TRIM_CORNER=SS TRIM_MODE=functional TRIM_ODB=$work/trimmed.odb TRIM_SPEF=$spef \
+        TRIM_ENDS=$work/setup_ends.txt TRIM_OUT=$work/setup_choice.tsv \
+        TRIM_SETUP_MARGIN=$setup_margin TRIM_SETUP_STEPS=$setup_steps \
+        session "$work/setup_choose.log" "$here/trim_setup.tcl"
+    if ! grep -q '^finished' "$work/setup_choice.tsv"; then
+        echo "trim: $work/setup_choice.tsv is incomplete" >&2
+        exit 1
+    fi
+    if grep -q '^setup' "$work/setup_choice.tsv"; then
+        pids=()
+        for corner in SS FF TT; do
+            for mode in functional scan_shift; do
+                TRIM_TASK=check TRIM_CORNER=$corner TRIM_MODE=$mode TRIM_ODB=$work/trimmed.odb \
+                    TRIM_SPEF=$spef TRIM_SWAPS=$work/setup_choice.tsv \
+                    TRIM_OUT=$work/setup_check_${corner}_$mode.tsv \
+                    session "$work/setup_check_${corner}_$mode.log" "$here/trim_setup.tcl" &
+                pids+=($!)
+            done
+        done
+        failed=0
+        for pid in "${pids[@]}"; do
+            wait "$pid" || failed=1
+        done
+        for check in "$work"/setup_check_*.tsv; do
+            if ! grep -q '^finished' "$check"; then
+                failed=1
+            fi
+        done
+        if [[ $failed -ne 0 ]]; then
+            echo "trim: a hold check of the setup swaps failed" >&2
+            exit 1
+        fi
+        # Worst hold of each swapped cell over the corners and modes
+        awk -F'\t' -v keep="$hold_keep" '
+            FILENAME ~ /setup_check_/ && $1 == "hold" {
+                if ($3 == "none") { next }
+                if (!($2 in worst) || $3 + 0 < worst[$2]) { worst[$2] = $3 + 0 }
+            }
+            FILENAME ~ /setup_choice/ && $1 == "setup" { order[++count] = $2; twin[$2] = $3 }
+            END {
+                for (i = 1; i <= count; i++) {
+                    name = order[i]
+                    hold = (name in worst) ? sprintf("%.2f", worst[name]) : "none"
+                    if (name in worst && worst[name] < keep) {
+                        printf "trim: %s left out, hold %s ps\n", name, hold > "/dev/stderr"
+                        continue
+                    }
+                    printf "%s\t%s\tsetup_path\n", name, twin[name]
+                }
+            }
+        ' "$work"/setup_check_*.tsv "$work/setup_choice.tsv" > "$work/setup_swaps.tsv"
+        grep '^trim_setup:' "$work/setup_choose.log" | awk '$4 + 0 < 0' | head -20 || true
+        echo "trim: $(grep -c '^setup' "$work/setup_choice.tsv") setup swaps chosen, $(wc -l < "$work/setup_swaps.tsv") kept"
+        if [[ -s $work/setup_swaps.tsv ]]; then
+            cat "$work/setup_swaps.tsv" >> "$work/swaps.tsv"
+            TRIM_SWAPS=$work/swaps.tsv session "$work/apply.log" "$work/apply.tcl"
+            grep '^trim_apply:' "$work/apply.log"
+            measure_corners "$work/trimmed.odb" after 0
+        fi
+    fi
+fi
+
+# ---------------------------------------------------------------------------
 # Summary
 # ---------------------------------------------------------------------------
 awk -F'\t' '

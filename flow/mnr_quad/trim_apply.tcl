@@ -1,5 +1,5 @@
 # ===========================================================================
-# trim_apply.tcl   Swap listed clock pad buffers to their new masters
+# trim_apply.tcl   Swap listed clock pads, registers and path buffers to new masters
 # ===========================================================================
 
 # The flow sources this file inside a procedure, so it keeps its settings
@@ -48,6 +48,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set swaps {}
 set ::trim_register_swaps 0
+set ::trim_path_swaps 0
 foreach line $lines {
   if {[string trim $line] eq ""} {
     continue
@@ -68,6 +69,15 @@ foreach line $lines {
       utl::error FLW 967 "trim_apply: $pad is no register, or $name no RVT cell"
     }
     incr ::trim_register_swaps
+  } elseif {$reason eq "setup_path"} {
+    # A buffer or inverter on a path short of setup, to its LVT twin
+    # (trim.sh, trim_setup.tcl)
+    set old [[$inst getMaster] getName]
+    if {[[$inst getMaster] isSequential] || ![regexp {^(BUF|HB[0-9]|INV)[A-Za-z0-9]*_ASAP7_75t_R$} $old]
+        || $name ne "[string range $old 0 end-1]L"} {
+      utl::error FLW 970 "trim_apply: $pad is no RVT buffer or inverter, or $name not its LVT twin"
+    }
+    incr ::trim_path_swaps
   } elseif {![regexp {^clock_pad_[0-9]+$} $pad] || ![string match BUFx2_ASAP7_75t_* [[$inst getMaster] getName]]} {
     utl::error FLW 963 "trim_apply: $pad is no clock pad buffer"
   }
@@ -112,4 +122,4 @@ foreach inst [$block getInsts] {
     dict incr flavours [[$inst getMaster] getName]
   }
 }
-puts "trim_apply: [expr {[llength $swaps] / 2 - $::trim_register_swaps}] pads and $::trim_register_swaps crossing registers swapped, pad masters now $flavours"
+puts "trim_apply: [expr {[llength $swaps] / 2 - $::trim_register_swaps - $::trim_path_swaps}] pads, $::trim_register_swaps crossing registers and $::trim_path_swaps path buffers swapped, pad masters now $flavours"
