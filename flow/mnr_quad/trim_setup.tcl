@@ -10,7 +10,8 @@
 #
 # TRIM_TASK choose (at SS): for each endpoint listed in TRIM_ENDS, while
 # its worst setup path is under TRIM_SETUP_MARGIN ps, the RVT buffer or
-# inverter with the largest delay on that path goes to its LVT twin; at
+# inverter on that path whose LVT twin gains the most slack (each tried in
+# the timer) goes to its twin; at
 # most TRIM_SETUP_STEPS swaps an endpoint. Lines "setup <instance>
 # <LVT master> <endpoint> <timer name>" go to TRIM_OUT.
 # TRIM_TASK check (at TRIM_CORNER, in TRIM_MODE): the swaps of TRIM_SWAPS are
@@ -43,20 +44,21 @@ proc lvt_twin {inst} {
   return $twin
 }
 
-# Worst path to one endpoint pin: its slack and its pins with arrivals
+# Worst path to one endpoint pin: its slack and the instances that drive
+# along it
 proc worst_to {pin side} {
   set ends [find_timing_paths -to $pin -path_delay $side -group_path_count 1 -endpoint_path_count 1]
   if {[llength $ends] == 0} {
     return ""
   }
   set end [lindex $ends 0]
-  set steps {}
-  set path [$end path]
-  while {$path ne "NULL" && $path ne ""} {
-    set steps [linsert $steps 0 [list [$path pin] [$path arrival]]]
-    set path [$path start_path]
+  set drivers {}
+  foreach step [[$end path] pins] {
+    if {[$step is_driver] && ![$step is_top_level_port]} {
+      lappend drivers [$step instance]
+    }
   }
-  list [$end slack] $steps
+  list [$end slack] $drivers
 }
 
 if {$task eq "choose"} {
@@ -81,26 +83,29 @@ if {$task eq "choose"} {
       if {$found eq ""} {
         error "trim_setup: no setup path to $name"
       }
-      lassign $found slack path
+      lassign $found slack drivers
       if {$slack >= $margin || $steps >= $limit} {
         break
       }
-      # Delay of each cell on the path: its output's arrival less its input's
+      # Each candidate on the path is tried on its twin, and the one that
+      # gains the most is kept.
       set best ""
-      set best_delay 0.0
-      set previous ""
-      foreach step $path {
-        lassign $step step_pin arrival
-        if {$previous ne "" && [$step_pin is_driver] && ![$step_pin is_top_level_port]} {
-          set inst [sta::sta_to_db_inst [$step_pin instance]]
-          set delay [expr {$arrival - [lindex $previous 1]}]
-          if {![dict exists $swapped [$inst getName]] && [lvt_twin $inst] ne "" && $delay > $best_delay} {
-            set best $inst
-            set best_delay $delay
-            dict set sta_names $inst [get_full_name [$step_pin instance]]
-          }
+      set best_slack $slack
+      foreach sta_inst $drivers {
+        set inst [sta::sta_to_db_inst $sta_inst]
+        set twin [lvt_twin $inst]
+        if {$twin eq "" || [dict exists $swapped [$inst getName]]} {
+          continue
         }
-        set previous $step
+        set master [$inst getMaster]
+        $inst swapMaster [$db findMaster $twin]
+        set trial [lindex [worst_to $pin max] 0]
+        $inst swapMaster $master
+        if {$trial > $best_slack} {
+          set best $inst
+          set best_slack $trial
+          dict set sta_names $inst [get_full_name $sta_inst]
+        }
       }
       if {$best eq ""} {
         break
