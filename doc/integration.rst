@@ -303,19 +303,21 @@ is written last, so a hand-off folder without it is incomplete.
 12. Open items
 ==============
 
-Both levels are signed off: the tile on run 34 and the quadrant on run 40
-(SIGNOFF PASS in all three modes). Release 1.0 has not been declared, so a
-hand-off serves integration trials until it is. Flat timing of the routed
-pair misses by a few ps at two places (setup -1.6 ps into a tile's delay
-lanes from the south link, hold -3.6 ps in scan shift from the top scan
-input), listed with their figures in README.md and signoff/pending,
-which change with each run. The current flow (run 42, a clean build of
-commit 7872035) misses quadrant setup by 0.97 ps on one scan input path
-into E0, so a hand-off built from it is not signed off. The quadrant is built on the routed tile's
-views; the distributor reaches the tiles' config register sets through
-planned repeater chains, and its routed database passes through an ECO
-stage (useful skew at register groups, slew, setup and hold repair) and a
-detour stage before the pad trim and the final views.
+Release 1.0 is declared at commit bd1022a (runs/release_1_0.rst): ``make
+signoff`` from a clean checkout (run 43) gives SIGNOFF PASS at both levels in
+all three modes, flat timing of the routed pair and the project's other
+scripts pass, ``signoff run --release`` passes at both levels, and ``make
+handoff`` builds every view of section 11. signoff/pending lists nothing.
+Margins an integrator should know: quadrant setup +5.6 ps at the slow corner
+(next_west_in into the north link registers) and hold +1.2 ps at the fast
+corner (the AXI read-data crossing); flat timing +6 ps and +1 ps. Figures
+through the image RAM and the clusters rest on their typical-only views and
+are estimates. The quadrant is built on the routed tile's views; the
+distributor reaches the tiles' config register sets through planned
+repeater chains, and its routed database passes through an ECO stage
+(useful skew at register groups, slew, setup and hold repair), a detour
+stage and a trim (clock pads and path buffers to LVT) before the final
+views.
 
 In the quadrant's Liberty the ``max_clock_tree_path`` of ``clk_core`` can
 lie below its ``min_clock_tree_path``, so these figures must not be used to

@@ -39,10 +39,10 @@ Level         Module    Instances                   Planned cells  Measured cell
 Tile          mnr_tile  8, u_tile_w0 to u_tile_e3   22,800 placed  22,857 placed before the tree,   M1 to M6
                                                                    24,636 routed (run 22)
 Quadrant top  mnr_quad  1                           9,000 placed   2,663 placed before repair,      M1 to M7 signal, M8 and M9 supply
-                                                                   7,858 routed (run 39)
+                                                                   7,966 routed (run 43)
 ============  ========  ==========================  =============  ===============================  =================================
 
-As placed and routed, the quadrant holds 8 x 24,636 + 7,858 = 204,946 cells
+As placed and routed, the quadrant holds 8 x 24,636 + 7,966 = 205,054 cells
 besides the twelve clusters and five RAMs, against about 191,000 planned,
 taps and fill excluded. The top is smaller than its estimate because the
 master copy of all eight schedules sits in the five image RAMs rather than
@@ -53,7 +53,7 @@ branches) and 276 port buffers. With a config register set per tile the
 top grew to 7,787 cells (run 35, against 6,427 on run 32), and the ECO
 stage brought it to 7,923 (run 36). The config chains' 360 repeaters
 (section 3.2) took the place of repair buffers on those nets, and run 39
-counts 7,858.
+counts 7,858; run 43, the build of release 1.0, counts 7,966.
 
 The main figures of the quadrant are listed below.
 

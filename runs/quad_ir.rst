@@ -135,3 +135,24 @@ of the clusters and the RAM and are estimates.
 Run 40 moved two buffers of scan nets between the channels beside W2
 (runs/quad_closure.rst); the script reads the same figures on its final
 database, and the pictures in runs/ are run 40's.
+
+Run 43 (``make signoff`` from a clean checkout of commit bd1022a, the
+database of release 1.0) reads, with ``python3 scripts/ir_maps/ir_maps.py``
+at 1.25 times peak:
+
+================  ==============  =======  ==========
+Rail              1.25 x peak     Limit    At peak
+================  ==============  =======  ==========
+mnr_tile own      0.387%          0.5%     0.310%
+VDD               1.676%          2.5%     1.341%
+VDD with tile     2.063%          3%       1.651%
+VDD_SW            1.688%          2.5%     1.350%
+VDD_SW with tile  2.075%          3%       1.660%
+VSS               1.251%          2.5%     1.001%
+VSS with tile     1.638%          3%       1.311%
+================  ==============  =======  ==========
+
+Powers at 1.25 times peak: VDD 313.5 mW, VDD_SW 166.0 mW, VSS 479.5 mW. The
+pictures runs/ir_VDD.png, runs/ir_VDD_SW.png and runs/ir_VSS.png are now run
+43's. Sign-off's own static drop on run 43 (at peak, its 102, 72 and 190
+feed points): VDD 1.755%, VDD_SW 1.729%, VSS 1.571%, against 2.0% each.

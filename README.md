@@ -14,63 +14,58 @@ cluster black boxes and five image RAMs. doc/specification.rst is the
 specification, doc/interface.rst fixes every port and register, and
 doc/design_review.rst lists the faults found in the plan and their tests.
 
-![Routed quadrant (run 40): five macro columns with the tiles' M7 straps and the clusters' M7 pins, the south band with the image RAMs and the top logic, the VDD_SW region (blue) with its blocked channel and row gaps (red)](runs/quad_routed.png)
+![Routed quadrant (run 43, release 1.0): five macro columns with the tiles' M7 straps and the clusters' M7 pins, the south band with the image RAMs and the top logic, the VDD_SW region (blue) with its blocked channel and row gaps (red)](runs/quad_routed.png)
 
-The routed tile (run 22, M3 to M6; run 34 is the same layout) is in runs/tile_routed.png. Both
+The routed tile (run 22, M3 to M6; runs 34 and 43 give the same figures) is in runs/tile_routed.png. Both
 pictures were drawn by flow/common/layout_picture.py from DEF written out of
 the databases.
 
 ## Targets and results
 
-The tile is signed off: `signoff run signoff/mnr_tile.toml --record` gives
-SIGNOFF PASS on run 34 (runs/signoff_mnr_tile.txt), the tile of commit
-0a61e4f rebuilt from a clean checkout, whose RTL and flow are those of run
-22 and whose figures equal run 22's. The quadrant is signed off:
-`signoff run signoff/mnr_quad.toml --record` gives SIGNOFF PASS on run 40
-(runs/signoff_mnr_quad.txt, runs/quad_closure.rst), the flow of commit
-a15cbde (with commits f69c9b2 and 2b249df) on run 34's views, ECO, detour
-and trim stages included: 29 groups pass. Flat timing of the routed pair,
-one of the project's own scripts, still misses by a few ps, and release
-1.0 has not been declared (below). The flow of the current commits
-(7872035: south link registers beside their tiles, the scan-hop buffers)
-was built from a clean checkout as run 42: the tile gives SIGNOFF PASS
-again, and the quadrant SIGNOFF FAIL in slack alone, by 0.97 ps of setup
-on one path (runs/quad_closure.rst, run 42); the figures in the table
-below are run 40's unless a row says otherwise. The project's own scripts of the rows
-below ran on run 40's database, the IR maps and figures on runs 39 and 40
-alike.
+Release 1.0 is declared at commit bd1022a. `make signoff` from a clean
+checkout (run 43; runs/release_1_0.rst, runs/signoff_mnr_tile_run43.txt,
+runs/signoff_mnr_quad_run43.txt) gives SIGNOFF PASS at both levels
+(the tile 27 groups, the quadrant 29), and the project's own scripts pass on
+its databases: flat timing of the routed pair, scan shift with the east half
+on and off, four-state reset, the four-state power cycle, the IR maps and the
+figures. `signoff run --release` then gives SIGNOFF PASS at both levels, and
+`make handoff` builds every hand-off view (30 files in MANIFEST.tsv). Every
+figure below is run 43's, from commit bd1022a, unless its row names another
+run. runs/signoff.csv, against which sign-off's record check compares, holds
+the figures of run 34 (tile) and run 40 (quadrant); run 43's are within its
+bounds (the record check passes).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile cells, placed (no taps) | about 22,800 | 22,857 at SLOTS = 30 before the tree; 24,636 routed | runs/slots_sizing.rst, sign-off, run 34 |
-| Tile outline | 3:1 strip, 52% utilization, at most 8,300 um2 | 53.24 x 155.52 um (8,280 um2); 4,004 um2 of cells, 51.5% of the core | sign-off, run 34 |
-| Tile setup / hold | no negative slack, slow and fast corners | +7.3 ps (slow) / +3.6 ps (fast), every mode | sign-off, run 34 |
-| Tile clock | skew at the registers | 272 ps latency, 42.5 ps skew | scripts/figures, run 34 |
-| Tile routing, DRC, LVS | clean | clean | sign-off, run 34 |
-| Tile static IR | 0.4% at peak | 0.31% (11.5 mW on the workload) | sign-off, run 34 |
-| Quadrant outline and macros | at most 293,000 um2, every macro inside the die, channels at most 10 um | 420 x 694.17 um (291,551 um2); channels 3.364 to 3.392 um; macros pass | sign-off, run 40 |
-| Quadrant cells | about 191,000 as placed with the clusters as black boxes | 7,858 placed at the top (run 36: 7,923); 8 x 24,636 + 7,858 = 204,946 | scripts/figures, runs 34 and 40 |
-| Quadrant supply grid | every pin on its net, each net in one piece | pass | sign-off, run 40 |
-| Quadrant routing / LVS | clean | clean (the ECO and detour stages' routes: 0 violations; no short, no open) | sign-off, run 40 |
-| Quadrant DRC | no class beyond a stock block's | pass (258 rules) | sign-off, run 40 |
-| Quadrant setup, slow corner | 0.943 ns, no negative slack | +14.4 ps, every mode (run 39: +27.0 ps; run 36: -195.0 ps) | sign-off, run 40 |
-| Quadrant hold | no negative slack | +0.8 ps (fast), +4.3 ps (typical), +8.8 ps (slow), every mode (run 36: -1.6 ps) | sign-off, run 40 |
-| Quadrant clocks | port registers within 47.15 ps of the mean; clock slew at most 60 ps (typical) | port skew 18.8 ps (slow), 31.3 ps (typical), 38.0 ps (fast); clock slew 38.4 ps; pass | sign-off, run 40 |
-| Quadrant slew | 320 ps | 288.6 ps at worst, slow corner, pass (run 39: 336.6 ps at 1 pin; run 36: 577 ps at 39 pins) | sign-off, run 40 |
-| Static IR, quadrant | 2.0% at peak per rail | VDD 1.76%, VDD_SW 1.73%, VSS 1.57% (run 36: VDD 2.61%) | sign-off, run 40 |
-| Quadrant power | | 472 mW on the workload (typical corner) | sign-off, run 40 |
-| Gate-level bench | every run passes, netlists of synthesis and routing | pass | sign-off, run 40 |
-| Quadrant bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass: 100% lines, 98.8% branches, 30 of 30 and 20 of 20 mutants caught | sign-off, runs 39 and 40 |
-| IR maps at 1.25 x peak with the tile's own drop | 3% per rail | VDD 2.06%, VDD_SW 2.08%, VSS 1.66% (run 36: VDD 13.2%) | scripts/ir_maps, runs 34 and 40 |
+| Tile cells, placed (no taps) | about 22,800 | 22,857 at SLOTS = 30 before the tree; 24,636 routed | runs/slots_sizing.rst; scripts/figures, run 43 |
+| Tile outline | 3:1 strip, 52% utilization, at most 8,300 um2 | 53.24 x 155.52 um (8,280 um2); 4,004 um2 of cells, 51.5% of the core | sign-off, run 43 |
+| Tile setup / hold | no negative slack, slow and fast corners | +7.3 ps (slow) / +3.6 ps (fast), every mode | sign-off, run 43 |
+| Tile clock | skew at the registers | 272 ps mean insertion, 42.5 ps skew | scripts/figures, run 43 |
+| Tile routing, DRC, LVS | clean | clean | sign-off, run 43 |
+| Tile static IR | 0.4% at peak | 0.31% (11.5 mW on the workload) | sign-off, run 43 |
+| Quadrant outline and macros | at most 293,000 um2, every macro inside the die, channels at most 10 um | 420 x 694.17 um (291,551 um2); channels 3.364 to 3.392 um; macros pass | sign-off and scripts/figures, run 43 |
+| Quadrant cells | about 191,000 as placed with the clusters as black boxes | 7,966 placed at the top; 8 x 24,636 + 7,966 = 205,054 | scripts/figures, run 43 |
+| Quadrant supply grid | every pin on its net, each net in one piece | pass | sign-off, run 43 |
+| Quadrant routing / LVS | clean | clean (0 router violations; no short, no open) | sign-off, run 43 |
+| Quadrant DRC | no class beyond a stock block's | pass | sign-off, run 43 |
+| Quadrant setup, slow corner | 0.943 ns, no negative slack | +5.6 ps, every mode (run 42: -0.97 ps; run 40: +14.4 ps) | sign-off, run 43 |
+| Quadrant hold | no negative slack | +1.2 ps (fast), +10.2 ps (typical), +23.1 ps (slow), every mode | sign-off, run 43 |
+| Quadrant clocks | port registers within 47.15 ps of the mean; clock slew at most 60 ps (typical) | port skew 14.7 ps (slow), 15.0 ps (typical), 22.1 ps (fast); clock slew 50.1 ps; pass | sign-off, run 43 |
+| Quadrant slew | 320 ps | 298.9 ps at worst, slow corner, pass | sign-off, run 43 |
+| Static IR, quadrant | 2.0% at peak per rail | VDD 1.76%, VDD_SW 1.73%, VSS 1.57% | sign-off, run 43 |
+| Quadrant power | | 472 mW on the workload (typical corner) | sign-off, run 43 |
+| Gate-level bench | every run passes, netlists of synthesis and routing | pass | sign-off, run 43 |
+| Quadrant bench, coverage, mutants | every run passes; 90% lines and branches; 26 of 30 and 14 of 20 mutants | pass: 100% lines, 98.8% branches, all mutants caught | sign-off, run 43 |
+| IR maps at 1.25 x peak with the tile's own drop | 3% per rail | VDD 2.06%, VDD_SW 2.08%, VSS 1.64% | scripts/ir_maps, run 43 (runs/quad_ir.rst) |
 | Tile throughput | 128 bits a cycle | 128 | tile bench, workload |
 | Quadrant throughput | 1,024 bits a cycle | 1,024 | quadrant bench, workload |
 | Hop latency | 3 cycles at most | 3 (2 pin to pin through a bypassed port) | both benches, workload |
-| SLVT share per level | at most 25% | 0% at both levels | scripts/figures, runs 34 and 40 |
-| Flat timing of the routed pair | no negative slack | setup -1.6 ps (slow; into u_tile_e0's delay lanes), hold -3.6 ps in scan shift (slow; from scan_in_top[0]); every other mode and corner passes (run 39: +4 ps and -5.9 ps) | scripts/flat_timing, runs 34 and 40 |
-| Flat clock balance | skew at all registers | top registers 558 to 847 ps, tiles' registers 660 to 764 ps (the east gate's enable register padded ahead, and groups clocked later on purpose by the ECO stage), at the slow corner | scripts/figures, runs 34 and 40 |
-| Scan shift | every chain flushed, east on and off | pass | scripts/scan_shift, runs 34 and 40 |
-| Four-state reset | no control output unknown after reset | pass | scripts/reset_x, runs 34 and 40 |
-| Four-state power cycle | no VDD flop or top output unknown; workload after reload; the review's restore cases | pass (three scenarios, gate level) | scripts/power_cycle, runs 34 and 40 |
+| SLVT share per level | at most 25% | 0% at both levels | scripts/figures, run 43 |
+| Flat timing of the routed pair | no negative slack | setup +6 ps (slow), hold +1 ps (fast), every mode; worst through a tile boundary +15 ps setup, +11 ps hold | scripts/flat_timing, run 43 |
+| Flat clock balance | skew at all registers | top registers 550 to 823 ps, tiles' registers 672 to 760 ps, at the slow corner (the east gate's enable register padded ahead, and groups clocked later on purpose by the ECO stage) | scripts/figures, run 43 |
+| Scan shift | every chain flushed, east on and off | pass | scripts/scan_shift, run 43 |
+| Four-state reset | no control output unknown after reset | pass | scripts/reset_x, run 43 |
+| Four-state power cycle | no VDD flop or top output unknown; workload after reload; the review's restore cases | pass (three scenarios, gate level) | scripts/power_cycle, run 43 |
 
 Static IR figures of the quadrant rest on the typical-only views of the
 image RAM and the clusters, and timing through those macros on their views
@@ -86,17 +81,16 @@ Closed:
   commit 5be7529; doc/specification.rst, section 1).
 - Tile bench: nine runs pass on the RTL, with 100% line and branch coverage
   and 30 of 30 (20 of 20 control) mutants caught.
-- Quadrant bench: every run passes on the RTL and on both netlists of runs
-  36 and 39, with coverage and mutants passing their bars.
+- Quadrant bench: every run passes on the RTL and on both netlists, with
+  coverage and mutants passing their bars.
 - Constraints of every mode at both levels; early sign-off of both levels.
-- The tile, signed off in all three modes (run 34, equal to run 22), with
-  its views written from the routed database one corner a session.
-- The quadrant, signed off in all three modes: SIGNOFF PASS on run 40
-  (setup, hold, clocks, slew, the static drop of VDD, VDD_SW and VSS, DRC,
-  routing, LVS, the supply grid, macros, the gate-level bench, equivalence,
-  crossings and power among its 29 groups).
-- The project's scan-shift, four-state reset, power-cycle, IR-map and
-  figure scripts pass on run 40.
+- The tile, signed off in all three modes (runs 34, 42 and 43, with equal
+  figures), with its views written from the routed database one corner a
+  session.
+- The quadrant, signed off in all three modes: SIGNOFF PASS on run 43, and
+  with `--release`.
+- Flat timing of the routed pair, and the project's scan-shift, four-state
+  reset, power-cycle, IR-map and figure scripts, pass on run 43.
 - The distributor reaches the tiles' config register sets through planned
   repeater chains (flow/mnr_quad/config_trunk.tcl), and the west sets of
   rows 1 to 3 stand in the middle column's row gaps.
@@ -104,31 +98,24 @@ Closed:
   (flow/mnr_quad/eco.sh): useful skew counted from slack, leaf buffers
   moved to their registers, slew, setup and hold repair, and incremental
   routing; a detour stage after it (flow/mnr_quad/detour.sh) moves buffers
-  that stand off their nets' way near the slew limit; the pad trim also
-  moves the registers of a failing clk_core to clk_axi hold crossing to
-  RVT.
+  that stand off their nets' way near the slew limit; the trim
+  (flow/mnr_quad/trim.sh) swaps clock pads to LVT for port skew, moves the
+  registers of a failing clk_core to clk_axi hold crossing to RVT, and
+  swaps RVT buffers on paths short of setup at the slow corner to LVT where
+  hold stays met.
 - `make handoff` builds the hand-off views of both levels with a manifest
-  (on run 40: PASS, 30 files listed in MANIFEST.tsv).
+  (on run 43: PASS, 30 files listed in MANIFEST.tsv).
+- Release 1.0 (runs/release_1_0.rst).
 
-Open (each with its figure in signoff/pending, causes in runs/quad_closure.rst):
-- Setup of the quadrant at the current flow, run 42 (clean build of
-  commit 7872035): -0.97 ps at the slow corner from the port
-  `scan_in_east[3]` to `u_tile_e0/scan_in[3]`, through five RVT hold
-  buffers on a path with +37 ps of hold at the fast corner. A timer probe
-  with two of them on LVT reads +19.9 ps setup and +31.3 ps hold; the swap
-  is not yet a flow step. Every other group of sign-off passes on run 42,
-  and the project's own scripts did not run on it.
-- Flat timing of the routed pair (scripts/flat_timing), run 40: setup
-  -1.6 ps at the slow corner into `u_tile_e0`'s delay lanes from
-  `u_link_east_south.data_out[21]`, and hold -3.6 ps in scan shift at the
-  slow corner from the port `scan_in_top[0]`; every other mode and corner
-  passes.
-- Release 1.0 has not been declared: `make signoff` from a clean checkout
-  (run 42) did not pass at the quadrant, so `signoff run --release` was not
-  run.
+Open: nothing fails; signoff/pending is empty. Weaknesses that remain, with
+their figures: the quadrant's hold margin at the fast corner is 1.2 ps (the
+AXI read-data crossing), and its setup margin 5.6 ps; flat timing's are 1 ps
+and 6 ps. The RAM and cluster views are typical-only, so every figure
+through them is an estimate.
 
-CI (`.ci/run` with an empty HOME, 4 threads) passed 11 of 11 steps at
-commit 6271aef.
+CI (`.ci/run` with an empty HOME, 4 cores) passed 11 of 11 steps at
+commit 76e0c9c, the trim step's first commit; its run on the release
+record's commit is reported in the next commit's README.
 
 ## Using it
 
