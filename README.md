@@ -114,8 +114,8 @@ and 6 ps. The RAM and cluster views are typical-only, so every figure
 through them is an estimate.
 
 CI (`.ci/run` with an empty HOME, 4 cores) passed 11 of 11 steps at
-commit 76e0c9c, the trim step's first commit; its run on the release
-record's commit is reported in the next commit's README.
+commit e21bd74, the release record (10 min 15 s), and at 76e0c9c, the trim
+step's first commit.
 
 ## Using it
 
