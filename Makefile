@@ -203,13 +203,23 @@ clean:
 # GDS, abstracts, timing views, netlists, parasitics, constraints and power
 # intent of both levels, with the cluster views and a manifest. The
 # databases are read where they lie, and nothing is written beside them.
+# The hand-off is then timed alone against sign-off's figures.
 TILE_RESULTS    ?= $(TILE_WORK)/results/asap7/mnr_tile/base
 QUAD_RESULTS    ?= $(QUAD_WORK)/results/asap7/mnr_quad/base
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 
-.PHONY: handoff
+.PHONY: handoff handoff-selftest views-check
 
 handoff:
 	python3 scripts/handoff/handoff.py --tile-results $(TILE_RESULTS) --tile-views $(TILE_VIEWS) \
 	    --quad-results $(QUAD_RESULTS) --out $(HANDOFF_DIR) --threads $(HANDOFF_THREADS)
+	python3 scripts/handoff/handoff_check.py --handoff $(HANDOFF_DIR) --signoff $(BUILD)/signoff
+
+# The check of the hand-off against a bad input, and the timing views of
+# both levels against their netlists
+handoff-selftest:
+	python3 scripts/handoff/handoff_check.py --selftest --handoff $(HANDOFF_DIR) --signoff $(BUILD)/signoff
+
+views-check:
+	python3 scripts/handoff/views_check.py --handoff $(HANDOFF_DIR)

@@ -233,8 +233,8 @@ ports, from the pin to the first synchronizer stage and from the
 ``power_off_ack`` register to the pin, are bounded to one ``clk_core``
 period and have no hold check. Setup is checked at SS, 0.63 V, 100 C, and
 hold at SS and FF, with 30 ps of setup and 10 ps of hold uncertainty and 5%
-on-chip variation. The SDC files source /opt/signoff/sdc.tcl of the sign-off
-installation for the mean clock arrival.
+on-chip variation. The hand-off's SDC files (section 11.3) state each budget
+against the clock pin of a named register of the quadrant.
 
 10. Estimates
 =============
@@ -271,23 +271,26 @@ platform's extraction rules. The quadrant's Liberty is written from the
 functional constraints without ``set_driving_cell`` and with ``scan_en``
 free, as in the flow. Its session deletes ``clk_axi``, because the model
 writer gives no arcs to the ports of a clock generated inside the level. The
-AXI arcs therefore refer to the ``clk_core`` edges on which ``clk_axi``
-rises, and the die's constraints must give them two periods for setup.
+AXI arcs of the view therefore refer to the ``clk_core`` edges on which
+``clk_axi`` rises, and the die gives them two ``clk_core`` periods for setup
+with the exceptions of section 11.4.
 
 11.2 Contents and manifest
 --------------------------
 
 The hand-off holds the folders below. Files are named after their block,
-with the corner as a suffix (mnr_quad_slow.lib), and the SDC files keep their
-names. Session logs and the SDC copy of the timing view go to work/, which
-is not part of the hand-off.
+with the corner as a suffix (mnr_quad_slow.lib). The SDC files are named
+after block, mode and corner (mnr_quad_functional_slow.sdc). Session logs,
+the SDC copy of the timing view and the reports of the checks go to work/,
+which is not part of the hand-off.
 
 ==========  ====================================================================
 Folder      Files
 ==========  ====================================================================
-mnr_tile/   GDS, LEF, netlist and SDC, Liberty and SPEF at three corners
+mnr_tile/   GDS, LEF, netlist, Liberty and SPEF at three corners, SDC for each
+            mode and corner
 mnr_quad/   GDS with the tile merged, LEF, netlist, Liberty and SPEF at three
-            corners, the common SDC and three mode files, UPF, RAM model
+            corners, SDC for each mode and corner, UPF, RAM model
 clusters/   LEF and Liberty of both cluster views, cluster_models.v
 ==========  ====================================================================
 
@@ -299,6 +302,94 @@ spef, sdc, upf or model), sha256 and source. The command checks every input
 first, lists each missing or stale one and stops with a non-zero exit status
 before it writes anything, and a failed session stops it too. The manifest
 is written last, so a hand-off folder without it is incomplete.
+
+11.3 Constraints for integration
+--------------------------------
+
+Each level has one SDC file for each mode and corner, and a timer reads it
+with nothing else: it sources no file, calls no procedure of the project and
+reads no environment variable. ``make handoff`` writes the files with
+scripts/handoff/integration_sdc.tcl, which sources the level's constraints as
+sign-off reads them in the mode (``SIGNOFF_MODE`` set) on the hand-off's
+netlist and SPEF of the corner, and writes every SDC command that they run,
+with its arguments resolved to names and numbers and the comment above it in
+the source. The flow's own exceptions (``scan_en`` free, its setup cut, the
+hold cut between ``clk_core`` and ``clk_axi``, the fanout bound) are never
+run under ``SIGNOFF_MODE`` and never reach these files.
+
+The port budgets count from the mean clock arrival at the level's own
+registers. Each file names the register whose clock pin is nearest that mean
+at its corner, as sign-off chooses it, in its header and in every port delay
+(``-reference_pin``). Sign-off makes this choice at each corner, and the
+registers chosen differ between corners, so each corner has a file of its
+own. The die reads the files below.
+
+=============  ==========================  ==========================================
+Die mode       Quadrant files              Tile files (timing of the quadrant flat)
+=============  ==========================  ==========================================
+functional     mnr_quad_functional_C.sdc   mnr_tile_functional_C.sdc
+east half off  mnr_quad_east_off_C.sdc     mnr_tile_east_off_C.sdc
+scan shift     mnr_quad_scan_shift_C.sdc   mnr_tile_scan_shift_C.sdc
+=============  ==========================  ==========================================
+
+C is slow, typical or fast, and the file must match the SPEF and Liberty of
+the same corner. The kit's clock gate views (ICGx*_ASAP7_75t_*) condition
+their clock arc on ``(ENA) + (!ENA * SE)``. OpenSTA then passes no clock edge
+through a gate whose SE is held at 1, so in scan_shift the registers behind
+the tile's table clock gates and behind the ``clk_axi`` gate are untimed with
+the kit's Liberty as it is. Sign-off and the checks of section 11.5 read
+copies of the SEQ libraries without that condition, and a die timed with
+OpenSTA must do the same.
+
+11.4 AXI ports at the die
+-------------------------
+
+The quadrant's Liberty view has no ``clk_axi``. Its AXI input checks and
+output delays refer to the view's ``clk_core`` pin, on the edges where
+``clk_axi`` rises. The die's own AXI clock (called ``axi_clock`` here) must
+rise on the same ``clk_core`` edges, which ``axi_phase`` ensures (section
+3). With ``QUAD`` the quadrant's instance, the die gives the AXI ports two
+``clk_core`` periods for setup, and keeps the hold check on the launching
+edge, as below.
+
+::
+
+    set inputs  [get_pins -filter "direction == input" QUAD/s_axi_*]
+    set outputs [get_pins -filter "direction == output" QUAD/s_axi_*]
+    set_multicycle_path -setup -end 2 -from [get_clocks axi_clock] -through $inputs -to [get_clocks clk_core]
+    set_multicycle_path -hold -end 1 -from [get_clocks axi_clock] -through $inputs -to [get_clocks clk_core]
+    set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -through $outputs -to [get_clocks axi_clock]
+    set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -through $outputs -to [get_clocks axi_clock]
+
+The view's inputs ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` have no
+arc, since the slave ignores them. These exceptions are timed by
+scripts/handoff/views_check.py, once on the view (with a virtual clock for
+the die's AXI clock) and once on the quadrant's netlist with its own
+``clk_axi``, and section 11.5 compares the two.
+
+11.5 Checks of the hand-off
+---------------------------
+
+``make handoff`` ends with scripts/handoff/handoff_check.py. For each level,
+mode and corner it starts OpenSTA in an empty environment (``env -i``) on the
+hand-off's netlist, SPEF, Liberty views and SDC file, with the platform's cell
+libraries and the RAM's view. It fails unless the constraints that the timer
+holds (write_sdc) equal sign-off's own record of the constraints it read
+(timing/MODE/CORNER/effective.sdc), every endpoint that the project's
+constraints time is timed, and the worst setup and hold slack are within 1 ps
+of sign-off's. ``make handoff-selftest`` runs the check on the quadrant's
+functional SDC with the flow's hold cut between ``clk_core`` and ``clk_axi``
+added back (tests/cases/handoff), and passes only if the check fails at every
+corner.
+
+``make views-check`` (scripts/handoff/views_check.py) times each level's
+Liberty view in a wrapper of one instance, and the level's netlist and SPEF,
+with the mode's SDC and every port delay set to 0 against its clock. The
+difference of the worst setup and hold slack at each port is the difference
+of the view's setup and hold requirement (inputs) or clock-to-output delay
+(outputs) from the netlist's. The largest difference of each port group and
+corner is reported, and the tolerance of 5 ps is derived in the
+specification, section 9.5.
 
 12. Open items
 ==============

@@ -981,6 +981,29 @@ mnr_tile    0.5%                  0.4%
 The east region, four tiles and four clusters fed by three bump columns, is the
 densest load.
 
+9.5 Timing views
+----------------
+
+Each level is handed off with a Liberty view for every corner, and the level
+above times it by that view alone. A view agrees with its netlist when, at
+every port, its setup and hold requirement (inputs) or its clock-to-output
+delay (outputs) is within 5 ps of the same figure timed on the netlist and
+SPEF with the level's SDC of the mode. The tolerance follows from the
+margins at the quadrant. Its sign-off ends with 5.6 ps of setup and 1.2 ps of
+hold slack, and a view error passes one for one into the slack of the level
+above, so an error beyond 5 ps can hide a violation that only flat timing
+shows. The figure is compared as the difference of the worst slack at the
+port in two sessions, one on the netlist and one on a wrapper that holds the
+view as its only cell, with every port delay set to 0 (``make views-check``).
+
+The tile's views miss that tolerance, and the differences of the release
+build are listed in runs/handoff_checks.rst with their causes. Their input
+checks carry no on-chip variation, and their arcs do not follow the slew of
+the input driver as the netlist does. The quadrant's constraints give the
+tiles' clock pins 25 ps more setup and 20 ps more hold uncertainty for this
+(section 9.3), which covers the views' error only in part, so the quadrant
+is signed off on flat timing of the routed pair as well (section 10).
+
 10. Verification
 ================
 

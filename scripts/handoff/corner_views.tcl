@@ -2,7 +2,8 @@
 # corner_views.tcl   Parasitics and timing view of one corner
 # ===========================================================================
 
-# handoff.py runs this once for each corner, in a session of its own,
+# handoff.py runs this once for each level and corner to extract, and once
+# for each corner to write the quadrant's view, each in a session of its own,
 # because with several corners loaded the fast view would take the slow
 # clock-to-output.
 
@@ -17,10 +18,13 @@ read_db $::env(HANDOFF_ODB)
 # Extraction
 # ---------------------------------------------------------------------------
 # The platform's rules hold a single model, so every corner gets the same
-# resistance and capacitance under its own name.
-define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-write_spef $spef
+# resistance and capacitance under its own name. A view session reads the
+# SPEF that the extraction session of its corner wrote.
+if {![info exists ::env(HANDOFF_SDC)]} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
+  write_spef $spef
+}
 
 # ---------------------------------------------------------------------------
 # Timing view and abstract
@@ -31,7 +35,7 @@ if {[info exists ::env(HANDOFF_SDC)]} {
     read_liberty $library
   }
 
-  # The SDC copy has no set_driving_cell, because the model would count the
+  # The SDC has no set_driving_cell, because the model would count the
   # clock port's driver into every arc.
   read_sdc $::env(HANDOFF_SDC)
 

@@ -13,14 +13,12 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "levels"))
 import levels  # noqa: E402
 from levels import ScriptError  # noqa: E402
+import integration  # noqa: E402
 
 HERE = Path(__file__).resolve().parent
 PROJECT = levels.PROJECT_DIR
 CORNERS = ["slow", "typical", "fast"]
 RULES = levels.PLATFORM_DIR / "rcx_patterns.rules"
-QUAD_SDC = ["mnr_quad_common.sdc", "mnr_quad_functional.sdc",
-            "mnr_quad_east_off.sdc", "mnr_quad_scan_shift.sdc"]
-TIMING_VIEW_SDC = "mnr_quad_functional.sdc"
 OUTPUT_FOLDERS = ["mnr_tile", "mnr_quad", "clusters", "work"]
 
 
@@ -40,14 +38,11 @@ def copied_files(arguments):
     for corner in CORNERS:
         files.append((views / f"mnr_tile_{corner}.lib", f"mnr_tile/mnr_tile_{corner}.lib",
                       "mnr_tile", "liberty"))
-    files.append((PROJECT / "constraints" / "mnr_tile.sdc", "mnr_tile/mnr_tile.sdc", "mnr_tile", "sdc"))
 
     files += [
         (quad / "6_final.gds", "mnr_quad/mnr_quad.gds", "mnr_quad", "gds"),
         (quad / "6_final.v", "mnr_quad/mnr_quad.v", "mnr_quad", "netlist"),
     ]
-    for name in QUAD_SDC:
-        files.append((PROJECT / "constraints" / name, f"mnr_quad/{name}", "mnr_quad", "sdc"))
     files += [
         (PROJECT / "power" / "mnr_quad.upf", "mnr_quad/mnr_quad.upf", "mnr_quad", "upf"),
         (PROJECT / "sim" / "fakeram7_256x32.v", "mnr_quad/fakeram7_256x32.v", "mnr_quad", "model"),
@@ -110,52 +105,59 @@ def check_inputs(arguments):
 # ---------------------------------------------------------------------------
 # Sessions
 # ---------------------------------------------------------------------------
-def timing_view_sdc(work):
-    """Copies of the quadrant's SDC without set_driving_cell."""
-    folder = work / "sdc"
-    folder.mkdir(parents=True, exist_ok=True)
-    dropped = 0
-    for name in ["mnr_quad_common.sdc", TIMING_VIEW_SDC]:
-        kept = []
-        skipping = False
-        for line in (PROJECT / "constraints" / name).read_text().splitlines():
-            if skipping or re.match(r"^\s*set_driving_cell\b", line):
-                skipping = line.rstrip().endswith("\\")
-                dropped += 1
-                continue
-            kept.append(line)
-        (folder / name).write_text("\n".join(kept) + "\n")
-    print(f"handoff: timing view SDC without {dropped} set_driving_cell lines")
-    return folder / TIMING_VIEW_SDC
+def run_session(arguments, out, level, corner, extra):
+    env = {
+        "HANDOFF_DESIGN": level,
+        "HANDOFF_CORNER": corner,
+        "HANDOFF_ODB": Path(getattr(arguments, f"{level.split('_')[1]}_results")) / "6_final.odb",
+        "HANDOFF_OUT": out / level,
+        "HANDOFF_RULES": RULES,
+        "PLATFORM_DIR": levels.PLATFORM_DIR,
+    }
+    env.update(extra)
+    stem = "view" if extra else "extract"
+    log = out / "work" / f"{level}_{corner}_{stem}.log"
+    _, seconds = levels.run_tool(levels.openroad_command(HERE / "corner_views.tcl", arguments.threads),
+                                 log, env=env, timeout=arguments.timeout, marker="HANDOFF SESSION DONE")
+    print(f"handoff: {level} {corner} {stem} in {seconds:.0f} s")
 
 
-def run_sessions(arguments, out, libraries):
-    work = out / "work"
-    sdc = timing_view_sdc(work)
-    levels_run = [
-        ("mnr_tile", Path(arguments.tile_results) / "6_final.odb", False),
-        ("mnr_quad", Path(arguments.quad_results) / "6_final.odb", True),
-    ]
-    for level, database, timing_view in levels_run:
+def extract(arguments, out):
+    """The SPEF of each level and corner."""
+    for level in ["mnr_tile", "mnr_quad"]:
         for corner in CORNERS:
-            env = {
-                "HANDOFF_DESIGN": level,
-                "HANDOFF_CORNER": corner,
-                "HANDOFF_ODB": database,
-                "HANDOFF_OUT": out / level,
-                "HANDOFF_RULES": RULES,
-                "PLATFORM_DIR": levels.PLATFORM_DIR,
-                "PROJECT_DIR": PROJECT,
-            }
-            if timing_view:
-                tile_view = Path(arguments.tile_views) / f"mnr_tile_{corner}.lib"
-                env["HANDOFF_SDC"] = sdc
-                env["HANDOFF_LIBS"] = " ".join(str(path) for path in libraries[corner] + [tile_view])
-            log = work / f"{level}_{corner}.log"
-            _, seconds = levels.run_tool(levels.openroad_command(HERE / "corner_views.tcl", arguments.threads),
-                                         log, env=env, timeout=arguments.timeout,
-                                         marker="HANDOFF SESSION DONE")
-            print(f"handoff: {level} {corner} in {seconds:.0f} s")
+            run_session(arguments, out, level, corner, {})
+
+
+def timing_view_sdc(out, corner):
+    """The quadrant's functional SDC of the corner, for its timing view,
+    without set_driving_cell and with scan_en free, so that the view holds
+    the scan ports' arcs too."""
+    folder = out / "work" / "view_sdc"
+    folder.mkdir(parents=True, exist_ok=True)
+    source = out / "mnr_quad" / f"mnr_quad_functional_{corner}.sdc"
+    kept = []
+    dropped = 0
+    for line in levels.require_file(source, "functional SDC").read_text().splitlines():
+        if line.startswith("set_driving_cell ") or line == "set_case_analysis 0 [get_ports {scan_en}]":
+            dropped += 1
+            continue
+        kept.append(line)
+    if dropped != 2:
+        raise ScriptError(f"{source}: expected one set_driving_cell and the scan_en case, found {dropped} lines")
+    path = folder / f"mnr_quad_view_{corner}.sdc"
+    path.write_text("\n".join(kept) + "\n")
+    return path
+
+
+def quad_views(arguments, out):
+    """The quadrant's Liberty view of each corner and its LEF."""
+    for corner in CORNERS:
+        libraries = integration.libraries("mnr_quad", corner, out)
+        run_session(arguments, out, "mnr_quad", corner, {
+            "HANDOFF_SDC": timing_view_sdc(out, corner),
+            "HANDOFF_LIBS": " ".join(str(path) for path in libraries),
+        })
 
 
 # ---------------------------------------------------------------------------
@@ -176,15 +178,19 @@ def shown(path):
         return str(path)
 
 
-def write_manifest(arguments, out):
-    entries = []
-    for source, name, level, kind in copied_files(arguments):
+def copy_files(arguments, out):
+    for source, name, *_ in copied_files(arguments):
         target = out / name
         target.parent.mkdir(parents=True, exist_ok=True)
         shutil.copyfile(source, target)
-        entries.append((name, level, kind, shown(source)))
+
+
+def write_manifest(arguments, out, constraints):
+    entries = [(name, level, kind, shown(source)) for source, name, level, kind in copied_files(arguments)]
     for database, name, level, kind in written_files(arguments):
         entries.append((name, level, kind, shown(database)))
+    for level, mode, name, _ in constraints:
+        entries.append((f"{level}/{name}", level, "sdc", shown(PROJECT / integration.SOURCES[level][mode])))
 
     missing = [name for name, *_ in entries
                if not (out / name).is_file() or (out / name).stat().st_size == 0]
@@ -223,7 +229,7 @@ def main():
     out = Path(arguments.out)
 
     try:
-        libraries = check_inputs(arguments)
+        check_inputs(arguments)
 
         # Only the hand-off's own folders are cleared, never the folder itself.
         out.mkdir(parents=True, exist_ok=True)
@@ -233,8 +239,15 @@ def main():
         for level in ["mnr_tile", "mnr_quad"]:
             (out / level).mkdir()
 
-        run_sessions(arguments, out, libraries)
-        manifest, count = write_manifest(arguments, out)
+        copy_files(arguments, out)
+        (out / "work").mkdir(exist_ok=True)
+        extract(arguments, out)
+        databases = {"mnr_tile": Path(arguments.tile_results) / "6_final.odb",
+                     "mnr_quad": Path(arguments.quad_results) / "6_final.odb"}
+        constraints = integration.write_sdc(out, out / "work" / "constraints", databases,
+                                            arguments.threads, arguments.timeout)
+        quad_views(arguments, out)
+        manifest, count = write_manifest(arguments, out, constraints)
     except ScriptError as error:
         print(f"handoff: FAIL, {error}")
         return 1

@@ -1,0 +1,274 @@
+#!/usr/bin/env python3
+# ===========================================================================
+# views_check.py   Hand-off timing views against their netlists
+# ===========================================================================
+
+import argparse
+import re
+import shutil
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "levels"))
+import levels  # noqa: E402
+from levels import ScriptError  # noqa: E402
+import integration  # noqa: E402
+from handoff_check import constraints_file  # noqa: E402
+
+HERE = Path(__file__).resolve().parent
+PROJECT = levels.PROJECT_DIR
+CORNERS = integration.CORNERS
+LEVELS = list(integration.SOURCES)
+
+# Largest difference between a view and its netlist, in ps, at any port
+# (doc/specification.rst, section 9.4).
+TOLERANCE_PS = 5.0
+
+# The AXI ports of the quadrant are timed in the view against clk_core,
+# with these exceptions of doc/integration.rst, section 9 (U_QUAD is the
+# quadrant's instance). The die's AXI clock is a virtual clock here.
+AXI_CONSTRAINTS = """
+create_clock -name clk_axi -period 1886 -waveform {0 943}
+set_multicycle_path -setup -end 2 -from [get_clocks clk_axi] -through [get_pins -filter "direction == input" U_QUAD/s_axi_*] -to [get_clocks clk_core]
+set_multicycle_path -hold -end 1 -from [get_clocks clk_axi] -through [get_pins -filter "direction == input" U_QUAD/s_axi_*] -to [get_clocks clk_core]
+set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -through [get_pins -filter "direction == output" U_QUAD/s_axi_*] -to [get_clocks clk_axi]
+set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -through [get_pins -filter "direction == output" U_QUAD/s_axi_*] -to [get_clocks clk_axi]
+"""
+VIEW_INSTANCE = "u_view"
+
+# Ports left out of the comparison, with the reason
+LEFT_OUT = {
+    "clk_core": "the clock",
+    "scan_en": "held at a constant in every signed-off mode",
+    "bypass_north": "tied to a constant by the quadrant",
+    "bypass_south": "tied to a constant by the quadrant",
+    "rst_core_n": "bounded from the pin by set_max_delay, which a view's check arc cannot carry",
+    "rst_axi_n": "bounded from the pin by set_max_delay, which a view's check arc cannot carry",
+    "power_off_request": "bounded from the pin by set_max_delay, which a view's check arc cannot carry",
+    "power_good": "bounded from the pin by set_max_delay, which a view's check arc cannot carry",
+    "power_off_ack": "bounded to the pin by set_max_delay, which a view's arc cannot carry",
+}
+# The slave ignores address bits 1 and 0, so the view has no arc for them.
+UNREAD = {"s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"}
+HELD = set(LEFT_OUT)
+
+
+# ---------------------------------------------------------------------------
+# Port lists and the view's wrapper
+# ---------------------------------------------------------------------------
+def ports(netlist, level):
+    """(name, direction, width) of the level's ports, from its netlist."""
+    text = netlist.read_text(errors="replace")
+    match = re.search(rf"^module {level}\s*\((.*?)\);(.*?)^endmodule", text, re.MULTILINE | re.DOTALL)
+    if not match:
+        raise ScriptError(f"no module {level} in {netlist}")
+    found = []
+    for direction, high, name in re.findall(r"^\s*(input|output)\s+(?:\[(\d+):0\]\s+)?(\w+)\s*;",
+                                            match.group(2), re.MULTILINE):
+        found.append((name, direction, int(high) + 1 if high else 0))
+    if not found:
+        raise ScriptError(f"no ports of {level} in {netlist}")
+    return found
+
+
+def wrapper(level, port_list, path):
+    declarations = []
+    connections = []
+    for name, direction, width in port_list:
+        bus = f"[{width - 1}:0] " if width else ""
+        declarations.append(f"  {direction} {bus}{name};")
+        connections.append(f"    .{name}({name})")
+    names = ", ".join(name for name, _, _ in port_list)
+    path.write_text(f"module {level}_view ({names});\n" + "\n".join(declarations) + "\n"
+                    + f"  {level} {VIEW_INSTANCE} (\n" + ",\n".join(connections) + "\n  );\nendmodule\n")
+
+
+def port_names(port_list, direction, pattern):
+    chosen = []
+    for name, port_direction, width in port_list:
+        if port_direction == direction and name not in HELD and re.fullmatch(pattern, name):
+            chosen.append(f"{name}[*]" if width else name)
+    return chosen
+
+
+# ---------------------------------------------------------------------------
+# Measurement constraints
+# ---------------------------------------------------------------------------
+def measurement_sdc(level, mode, port_list, integration_sdc, view):
+    """The integration SDC with every port delay set to 0 against its clock;
+    the view's copy keeps only what refers to ports and clocks."""
+    lines = []
+    for line in integration_sdc.read_text().splitlines():
+        command = line.split(" ", 1)[0]
+        if command in {"set_input_delay", "set_output_delay"}:
+            continue
+        if view and ("[get_pins" in line or "[get_cells" in line):
+            if command == "create_generated_clock" and level == "mnr_quad":
+                lines.append(AXI_CONSTRAINTS.replace("U_QUAD", VIEW_INSTANCE))
+            continue
+        lines.append(line)
+
+    axi = level == "mnr_quad" and mode != "scan_shift"
+    scan = r"scan_.*" if mode == "scan_shift" else r"(?!scan_).*"
+    for direction, command in [("input", "set_input_delay"), ("output", "set_output_delay")]:
+        groups = [("clk_core", port_names(port_list, direction, rf"(?!s_axi_){scan}"))]
+        if axi:
+            groups.append(("clk_axi", port_names(port_list, direction, r"s_axi_.*")))
+        for clock, names in groups:
+            # The netlist's clk_axi is generated, and the timer would add its
+            # insertion up to the gate to a port delay against it.
+            flag = " -source_latency_included" if clock == "clk_axi" and not view else ""
+            if names:
+                lines.append(f"{command} 0 -clock {clock}{flag} [get_ports {{{' '.join(names)}}}]")
+    return "\n".join(lines) + "\n"
+
+
+def session(out, work, level, mode, corner, port_list, view):
+    kind = "view" if view else "netlist"
+    stem = work / f"{level}_{mode}_{corner}_{kind}"
+    sdc = Path(f"{stem}.sdc")
+    sdc.write_text(measurement_sdc(level, mode, port_list, constraints_file(out, level, mode, corner), view))
+
+    lines = []
+    for library in integration.libraries(level, corner, out):
+        lines.append(f"read_liberty {{{levels.require_file(library, 'Liberty')}}}")
+    if view:
+        lines.append(f"read_liberty {{{levels.require_file(out / level / f'{level}_{corner}.lib', 'view')}}}")
+        netlist = work / f"{level}_view.v"
+        lines += [f"read_verilog {{{netlist}}}", f"link_design {level}_view"]
+    else:
+        netlist = out / level / f"{level}.v"
+        spef = levels.require_file(out / level / f"{level}_{corner}.spef", "SPEF")
+        lines += [f"read_verilog {{{netlist}}}", f"link_design {level}", f"read_spef {{{spef}}}"]
+    lines += [
+        f"read_sdc {{{sdc}}}",
+        f"source {{{HERE / 'port_figures.tcl'}}}",
+        f"port_figures {{{stem}.ports}}",
+        'puts "PORT FIGURES DONE"',
+    ]
+    script = Path(f"{stem}.tcl")
+    script.write_text("\n".join(lines) + "\n")
+    text, _ = levels.run_tool(levels.sta_command(script, 1), f"{stem}.log", timeout=3600,
+                              marker="PORT FIGURES DONE")
+    unread = [line for line in text.splitlines() if line.startswith("Warning") and str(sdc) in line]
+    if unread:
+        raise ScriptError(f"SDC line not read in {stem}.log: {unread[0]}")
+    table = {}
+    for line in Path(f"{stem}.ports").read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise ScriptError(f"unparsed line in {stem}.ports: {line}")
+        table[fields[0]] = fields[1:]
+    return table
+
+
+# ---------------------------------------------------------------------------
+# Comparison
+# ---------------------------------------------------------------------------
+def group_of(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def compare(netlist, view):
+    """{group: [worst view - netlist difference for setup, for hold, ports]}"""
+    groups = {}
+    problems = []
+    for port, (direction, setup, hold) in sorted(netlist.items()):
+        if group_of(port) in HELD or port in UNREAD:
+            continue
+        if port not in view:
+            problems.append(f"{port} is missing from the view")
+            continue
+        _, view_setup, view_hold = view[port]
+        entry = groups.setdefault(group_of(port), [direction, None, None, 0])
+        entry[3] += 1
+        for index, (mine, theirs, what) in enumerate([(setup, view_setup, "setup"), (hold, view_hold, "hold")]):
+            if mine == "-" and theirs == "-":
+                continue
+            if mine == "-" or theirs == "-":
+                problems.append(f"{port} {what} is timed in {'the view' if mine == '-' else 'the netlist'} only")
+                continue
+            difference = float(theirs) - float(mine)
+            worst = entry[1 + index]
+            if worst is None or abs(difference) > abs(worst):
+                entry[1 + index] = difference
+    return groups, problems
+
+
+def run(out, work, jobs):
+    tasks = []
+    port_lists = {}
+    for level in LEVELS:
+        netlist = levels.require_file(out / level / f"{level}.v", f"{level} netlist")
+        port_lists[level] = ports(netlist, level)
+        wrapper(level, port_lists[level], work / f"{level}_view.v")
+        for corner in CORNERS:
+            for mode in ["functional", "scan_shift"]:
+                tasks.append((level, mode, corner))
+
+    results = {}
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        running = {(task, view): pool.submit(session, out, work, *task, port_lists[task[0]], view)
+                   for task in tasks for view in (False, True)}
+        for key, future in running.items():
+            results[key] = future.result()
+
+    lines = [f"{'level':<9} {'corner':<8} {'port group':<20} {'dir':<6} {'ports':>5} "
+             f"{'setup ps':>9} {'hold ps':>9}  result"]
+    failures = 0
+    for level in LEVELS:
+        for corner in CORNERS:
+            merged = {}
+            for mode in ["functional", "scan_shift"]:
+                groups, problems = compare(results[((level, mode, corner), False)],
+                                           results[((level, mode, corner), True)])
+                for name, entry in groups.items():
+                    if entry[1] is not None or entry[2] is not None:
+                        merged[name] = entry
+                for problem in problems:
+                    lines.append(f"    {level} {corner} {mode}: {problem}")
+                    failures += 1
+            for name, (direction, setup, hold, count) in sorted(merged.items()):
+                worst = max(abs(value) for value in (setup, hold) if value is not None)
+                bad = worst > TOLERANCE_PS
+                failures += bad
+                shown = lambda value: "-" if value is None else f"{value:+.2f}"  # noqa: E731
+                lines.append(f"{level:<9} {corner:<8} {name:<20} {direction:<6} {count:>5} "
+                             f"{shown(setup):>9} {shown(hold):>9}  {'FAIL' if bad else 'PASS'}")
+    for level in LEVELS:
+        names = [name for name, _, _ in port_lists[level]]
+        for name, reason in LEFT_OUT.items():
+            if name in names:
+                lines.append(f"{level:<9} not compared: {name}, {reason}")
+        unread = sorted(UNREAD & {f"{name}[{bit}]" for name, _, width in port_lists[level] for bit in range(width)})
+        if unread:
+            lines.append(f"{level:<9} not compared: {', '.join(unread)}, unread, so the view has no arc")
+    return lines, failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Hand-off timing views against their netlists")
+    parser.add_argument("--handoff", default=str(levels.BUILD_DIR / "handoff"))
+    parser.add_argument("--jobs", type=int, default=4)
+    arguments = parser.parse_args()
+    out = Path(arguments.handoff).resolve()
+    work = out / "work" / "views_check"
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    try:
+        lines, failures = run(out, work, arguments.jobs)
+    except ScriptError as error:
+        print(f"views_check: FAIL, {error}")
+        return 1
+    (out / "work" / "views_check.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if failures:
+        print(f"views_check: FAIL, {failures} port groups or ports beyond {TOLERANCE_PS:.0f} ps or untimed")
+        return 1
+    print(f"views_check: PASS, every port group within {TOLERANCE_PS:.0f} ps of its netlist")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
