@@ -75,7 +75,8 @@ tile: tile-stamps
 	$(TILE_FLOW) finish
 
 # Views for the quadrant, one corner a session. ABSTRACT_STAGE picks the
-# tile database they come from.
+# tile database they come from, whose digest goes beside the views (not
+# among them, since the quadrant's stages hash every file there).
 ABSTRACT_STAGE ?= 6_final
 TILE_VIEWS  := $(TILE_WORK)/views
 
@@ -86,6 +87,7 @@ tile-views:
 	    CORNER=TC ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=typical ABSTRACT_DIR=$(TILE_VIEWS)
 	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mnr_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
 	    CORNER=BC ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=fast ABSTRACT_DIR=$(TILE_VIEWS)
+	sha256sum $(TILE_WORK)/results/asap7/mnr_tile/base/$(ABSTRACT_STAGE).odb | cut -d' ' -f1 > $(TILE_WORK)/views.sha
 
 # ---------------------------------------------------------------------------
 # Quadrant

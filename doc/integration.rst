@@ -391,6 +391,40 @@ of the view's setup and hold requirement (inputs) or clock-to-output delay
 corner is reported, and the tolerance of 5 ps is derived in the
 specification, section 9.5.
 
+11.6 What the views give the die
+--------------------------------
+
+The views do not agree with their netlists within the tolerance. The largest
+differences of the release build (run 44) at the slow corner are listed
+below, as view less netlist: a positive figure means that the view promises
+more slack than the netlist has. runs/handoff_checks.rst holds every port
+group and corner.
+
+================  ==========================  ==========  ==========
+View              Ports                       Setup       Hold
+================  ==========================  ==========  ==========
+mnr_tile          inputs                      +34.9 ps    +32.3 ps
+mnr_tile          outputs                     +17.7 ps    +10.4 ps
+mnr_quad          clk_core inputs             +58.9 ps    +58.7 ps
+mnr_quad          outputs but scan_out_east   +7.1 ps     +50.8 ps
+mnr_quad          scan_out_east                +7.0 ps    +227.8 ps
+mnr_quad          AXI ports, with 11.4        -88.2 ps    -62.7 ps
+================  ==========================  ==========  ==========
+
+The views' check arcs carry no on-chip variation: with the derates taken out
+of both sessions, the quadrant's clk_core inputs agree within -0.7 and
++3.9 ps and the tile's inputs within 0.01 ps once the input drivers are
+taken out as well. The early clock-to-output of ``scan_out_east`` in the
+view follows the chain and leaves out the shorter path from the clamp stage
+register (``u_stage_clamp_scan``), which holds its value during shift. The
+AXI figures are pessimistic, so the exceptions of section 11.4 on the view
+are safe but cost up to 88 ps. The die must therefore not sign off the
+quadrant's ports on its view alone, but time the quadrant flat from the
+hand-off's netlists and SPEF, the tile's netlist and SPEF under each tile
+instance, as scripts/flat_timing/flat_timing.py does. The quadrant itself is signed
+off with 25 ps and 20 ps of extra uncertainty on the tiles' clock pins and
+by flat timing of the routed pair (specification, section 9.5).
+
 12. Open items
 ==============
 

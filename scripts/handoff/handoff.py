@@ -90,15 +90,14 @@ def check_inputs(arguments):
             print(f"handoff: missing input: {line}")
         raise ScriptError(f"{len(missing)} inputs missing, nothing written")
 
-    # The tile's views must come from the database handed off with them.
+    # The tile's views must come from the database handed off with them:
+    # make tile-views writes that database's digest beside the views.
     database = Path(arguments.tile_results) / "6_final.odb"
-    stale = [source for source, *_ in copied_files(arguments)
-             if source.parent == Path(arguments.tile_views)
-             and source.stat().st_mtime < database.stat().st_mtime]
-    if stale:
-        for path in stale:
-            print(f"handoff: stale input: {path} is older than {database}")
-        raise ScriptError("tile views older than the tile database, run make tile-views")
+    record = Path(arguments.tile_views).parent / "views.sha"
+    if not record.is_file():
+        raise ScriptError(f"no digest of the views' database in {record}, run make tile-views")
+    if record.read_text().split()[0] != checksum(database):
+        raise ScriptError(f"the tile views come from another database than {database}, run make tile-views")
     return libraries
 
 
