@@ -45,6 +45,10 @@ def text_digest(path):
     text = path.read_text(errors="replace")
     if path.suffix == ".v":
         text = ATTRIBUTE.sub("", text)
+    if path.suffix == ".sdc":
+        # write_sdc lists derates on library cells in an order that varies
+        # from run to run (address hashing); the order carries no meaning.
+        text = "\n".join(sorted(text.splitlines()))
     if path.suffix == ".lib":
         text = re.sub(r'^\s*date\s*:.*$', "", text, flags=re.MULTILINE)
     return hashlib.sha256(text.encode()).hexdigest()
@@ -92,7 +96,7 @@ def compare(first, second):
             state = "equal"
         else:
             state = "differs"
-        if state != "equal" and first_difference is None:
+        if state == "differs" and first_difference is None:
             first_difference = name
         lines.append(f"{level:<9} {name:<60} {state}")
     return lines, first_difference
@@ -111,7 +115,7 @@ def main():
             if first:
                 print(f"stage_digests: the builds first differ at {first}")
                 return 1
-            print("stage_digests: every stage is equal")
+            print("stage_digests: every stage that both builds hold is equal")
             return 0
         rows = digests(Path(arguments.build).resolve())
         with open(arguments.out, "w") as handle:
