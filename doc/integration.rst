@@ -428,22 +428,21 @@ by flat timing of the routed pair (specification, section 9.5).
 12. Open items
 ==============
 
-Release 1.0 is declared at commit bd1022a (runs/release_1_0.rst): ``make
-signoff`` from a clean checkout (run 43) gives SIGNOFF PASS at both levels in
-all three modes, flat timing of the routed pair and the project's other
-scripts pass, ``signoff run --release`` passes at both levels, and ``make
-handoff`` builds every view of section 11. signoff/pending lists nothing.
-Margins an integrator should know: quadrant setup +5.6 ps at the slow corner
-(next_west_in into the north link registers) and hold +1.2 ps at the fast
-corner (the AXI read-data crossing); flat timing +6 ps and +1 ps. Figures
-through the image RAM and the clusters rest on their typical-only views and
-are estimates. The quadrant is built on the routed tile's views; the
-distributor reaches the tiles' config register sets through planned
-repeater chains, and its routed database passes through an ECO stage
+Release 1.1 is declared at commit c0b805c (runs/release_1_1.rst) and changes
+only the hand-off: the SDC files of section 11.3 and the checks of section
+11.5. Its build (run 44) gives SIGNOFF PASS at both levels in all three
+modes, flat timing and the project's other scripts pass, ``signoff run
+--release`` passes at both levels, and ``make handoff`` passes with its
+check. Release 1.0 (commit bd1022a) is recorded in runs/release_1_0.rst.
+signoff/pending holds one row of the project's own: the Liberty views
+differ from their netlists beyond the tolerance (section 11.6), so the die
+must time the quadrant flat. Margins an integrator should know: quadrant
+setup +6.0 ps at the slow corner and hold +1.2 ps at the fast corner (the
+AXI read-data crossing); flat timing +6 ps and +1 ps. These figures differ
+between machines by up to 0.4 ps of setup and 2 ps of hold
+(runs/repeatability.rst). Figures through the image RAM and the clusters
+rest on their typical-only views and are estimates. The quadrant is built
+on the routed tile's views; its routed database passes through an ECO stage
 (useful skew at register groups, slew, setup and hold repair), a detour
 stage and a trim (clock pads and path buffers to LVT) before the final
 views.
-
-In the quadrant's Liberty the ``max_clock_tree_path`` of ``clk_core`` can
-lie below its ``min_clock_tree_path``, so these figures must not be used to
-balance the die's clock against the quadrant.

@@ -61,3 +61,6 @@ The runs are listed below.
    "41", "quad", "south link registers under the tile pins they drive; flat timing on sign-off's port reference; three buffers on each scan hop into a clk_axi register (second database)", "first database: GDS and trim (setup +0.5 ps, hold -14.6 ps fast on one scan hop); second database: ECO stage, cut off by a machine shutdown", "+0.5", "-", "-14.6", "0", "-", "-", "quad_closure.rst"
    "42", "both", "commit 7872035 from a clean checkout on a new machine (make signoff)", "GDS and sign-off runs: tile SIGNOFF PASS (equal to run 34); quadrant SIGNOFF FAIL in slack alone (scan_in_east[3] to u_tile_e0/scan_in[3]); own scripts not run", "-0.97", "-0.97", "+1.16", "0", "0", "1,027", "quad_closure.rst"
    "43", "both", "trim step: LVT twins of RVT buffers on paths under 5 ps of setup at SS, kept where hold stays above 5 ps (33 hold buffers); make signoff from a clean checkout (df7f967 pulled forward to bd1022a before the trim)", "GDS, sign-off runs and own scripts: tile SIGNOFF PASS, quadrant SIGNOFF PASS (29 groups), flat timing, scan shift, reset, power cycle, IR maps and figures pass; release runs of both levels (runs/release_1_0.rst)", "+5.6", "0", "+1.16", "0", "0", "1,027", "quad_closure.rst"
+   "44", "both", "commit f9cea2d from a clean checkout (make signoff), pulled forward to c0b805c for the hand-off (no layout input changed; the stage stamps rebuilt nothing)", "GDS, sign-off runs and own scripts: tile SIGNOFF PASS (28 groups), quadrant SIGNOFF PASS (30 groups, lock included), own scripts pass; release runs of both levels, hand-off checks (runs/release_1_1.rst)", "+6.0", "0", "+1.16", "0", "0", "1,027", "release_1_1.rst"
+   "45", "tile", "run 44's commit in a second clean checkout beside it, lowest priority", "global route (detailed route killed by the kernel for memory); equal to run 44 at every stage it holds", "-", "-", "-", "0", "-", "-", "repeatability.rst"
+   "46", "quad", "run 44's commit in a checkout at a longer path, on run 44's tile views", "GDS (no sign-off run): equal to run 44 at every stage, 6_final included", "-", "-", "-", "0", "-", "-", "repeatability.rst"

@@ -18,6 +18,13 @@ def main():
     parser.add_argument("--out", default=str(PROJECT / "runs" / "signoff.csv"))
     arguments = parser.parse_args()
 
+    # The figures recorded are those the file already lists: the main
+    # figures of each level's sign-off line.
+    listed = {}
+    for line in Path(arguments.out).read_text().splitlines()[1:]:
+        level, name, _ = line.split(",")
+        listed.setdefault(level, []).append(name)
+
     rows = []
     for level in LEVELS:
         path = Path(arguments.signoff) / level / "report.json"
@@ -25,17 +32,16 @@ def main():
             print(f"signoff_csv: FAIL, missing file {path}")
             return 1
         report = json.loads(path.read_text())
-        if not str(report.get("verdict", "")).startswith("SIGNOFF PASS"):
-            print(f"signoff_csv: FAIL, {path} does not say SIGNOFF PASS")
+        if report.get("verdict") != "PASS":
+            print(f"signoff_csv: FAIL, {path} does not say PASS")
             return 1
         figures = report.get("figures")
-        if not isinstance(figures, dict) or not figures:
-            print(f"signoff_csv: FAIL, no figures in {path}")
+        missing = [name for name in listed.get(level, []) if name not in (figures or {})]
+        if not listed.get(level) or missing:
+            print(f"signoff_csv: FAIL, {path} lacks {', '.join(missing) or 'every figure'}")
             return 1
-        for name in sorted(figures):
-            if "_slack_" in name and name.count("_") > 3:
-                continue
-            rows.append(f"{level},{name},{figures[name]}")
+        for name in listed[level]:
+            rows.append(f"{level},{name},{float(figures[name]):.6g}")
 
     Path(arguments.out).write_text("name,figure,value\n" + "\n".join(rows) + "\n")
     print(f"signoff_csv: {len(rows)} figures written to {arguments.out}")
