@@ -140,8 +140,8 @@ because the other builds' databases are gone. The RAM and cluster views are
 typical-only, so every figure through them is an estimate.
 
 CI (`.ci/run` with an empty HOME, 4 cores) passed 11 of 11 steps at
-commit ee7282e (10 min 35 s), the last code commit of release 1.1, and
-before that at e21bd74 and 76e0c9c.
+commit 2562b8b, the release 1.1 record (10 min 36 s), and at ee7282e, the
+last code commit of release 1.1.
 
 ## Using it
 
