@@ -74,20 +74,32 @@ tile-route: tile-stamps
 tile: tile-stamps
 	$(TILE_FLOW) finish
 
-# Views for the quadrant, one corner a session. ABSTRACT_STAGE picks the
-# tile database they come from, whose digest goes beside the views (not
-# among them, since the quadrant's stages hash every file there).
+# Views for the quadrant. From the routed tile, timing_views.py characterizes
+# the netlist with its parasitics, one session for each corner, clock pin
+# driver and output load. The quadrant's early synthesis in CI takes the
+# model writer's views of the placed tile (abstract.tcl, one corner a
+# session), which hold no on-chip variation. ABSTRACT_STAGE picks the tile
+# database, whose digest goes beside the views (not among them, since the
+# quadrant's stages hash every file there).
 ABSTRACT_STAGE ?= 6_final
 TILE_VIEWS  := $(TILE_WORK)/views
+TILE_BASE   := $(TILE_WORK)/results/asap7/mnr_tile/base
+VIEW_JOBS   ?= 14
 
 tile-views:
+ifeq ($(ABSTRACT_STAGE),6_final)
+	python3 scripts/views/timing_views.py --level mnr_tile --odb $(TILE_BASE)/6_final.odb \
+	    --netlist $(TILE_BASE)/6_final.v --spef $(TILE_BASE)/6_final.spef --sdc constraints/mnr_tile.sdc \
+	    --out $(TILE_VIEWS) --work $(TILE_WORK)/views_work --lef --jobs $(VIEW_JOBS)
+else
 	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mnr_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_slow \
 	    CORNER=WC ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=slow ABSTRACT_DIR=$(TILE_VIEWS)
 	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mnr_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_typical \
 	    CORNER=TC ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=typical ABSTRACT_DIR=$(TILE_VIEWS)
 	$(TILE_FLOW) run RUN_SCRIPT=$(PROJECT_DIR)/flow/mnr_tile/abstract.tcl RUN_LOG_NAME_STEM=abstract_fast \
 	    CORNER=BC ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=fast ABSTRACT_DIR=$(TILE_VIEWS)
-	sha256sum $(TILE_WORK)/results/asap7/mnr_tile/base/$(ABSTRACT_STAGE).odb | cut -d' ' -f1 > $(TILE_WORK)/views.sha
+endif
+	sha256sum $(TILE_BASE)/$(ABSTRACT_STAGE).odb | cut -d' ' -f1 > $(TILE_WORK)/views.sha
 
 # ---------------------------------------------------------------------------
 # Quadrant
@@ -211,12 +223,13 @@ QUAD_RESULTS    ?= $(QUAD_WORK)/results/asap7/mnr_quad/base
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 
-.PHONY: handoff handoff-selftest views-check
+.PHONY: handoff handoff-selftest views-check views-selftest
 
 handoff:
 	python3 scripts/handoff/handoff.py --tile-results $(TILE_RESULTS) --tile-views $(TILE_VIEWS) \
 	    --quad-results $(QUAD_RESULTS) --out $(HANDOFF_DIR) --threads $(HANDOFF_THREADS)
 	python3 scripts/handoff/handoff_check.py --handoff $(HANDOFF_DIR) --signoff $(BUILD)/signoff
+	python3 scripts/handoff/views_check.py --handoff $(HANDOFF_DIR) --jobs $(VIEW_JOBS)
 
 # The check of the hand-off against a bad input, and the timing views of
 # both levels against their netlists
@@ -224,4 +237,8 @@ handoff-selftest:
 	python3 scripts/handoff/handoff_check.py --selftest --handoff $(HANDOFF_DIR) --signoff $(BUILD)/signoff
 
 views-check:
-	python3 scripts/handoff/views_check.py --handoff $(HANDOFF_DIR)
+	python3 scripts/handoff/views_check.py --handoff $(HANDOFF_DIR) --jobs $(VIEW_JOBS)
+
+views-selftest:
+	python3 scripts/handoff/views_check.py --handoff $(HANDOFF_DIR) --jobs $(VIEW_JOBS) \
+	    --selftest tests/cases/views/shifted_arcs.tsv

@@ -35,13 +35,13 @@ create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
-# The tiles' views hold their setup and hold checks without on-chip
-# variation, and flat timing of the routed pair read up to 26 ps of setup
-# and 16 ps of hold worse at the tiles' inputs than the views did. The
-# tiles' clock pins get 25 ps and 20 ps more uncertainty to cover that.
+# The tiles' views agree with the tile's netlist within 5 ps at every port
+# (doc/specification.rst, section 9.5). The tiles' clock pins get that
+# much more uncertainty, for setup and for hold, to cover what the views
+# still miss.
 set tile_clock_pins [get_pins u_tile_*/clk_core]
-set_clock_uncertainty -setup 55 $tile_clock_pins
-set_clock_uncertainty -hold 30 $tile_clock_pins
+set_clock_uncertainty -setup 35 $tile_clock_pins
+set_clock_uncertainty -hold 15 $tile_clock_pins
 
 # ---------------------------------------------------------------------------
 # clk_axi
@@ -126,9 +126,9 @@ if {$mode eq "east_off"} {
 # ---------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 # Every pin is held to the cells' own slew limit, the macros' inputs too.
-# The tile's views have none at their inputs, and their arcs assume a sharp
-# edge, so a 1.3 ns edge on the west config bus at tile W3 hid 189 ps of
-# its delay (flat timing of runs 22 and 27).
+# The tile's views have no limit at their inputs, and a 1.3 ns edge on the
+# west config bus at tile W3 once hid 189 ps of its delay (flat timing of
+# runs 22 and 27, on views whose arcs did not follow the input slew).
 set_max_transition 320 [current_design]
 set_load 3 [all_outputs]
 set_load 5 [get_ports {next_west_out[*] next_east_out[*]}]

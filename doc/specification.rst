@@ -950,14 +950,16 @@ fakeram7_256x32 and the cluster views have one timing view for every corner.
 Their instances carry a derate of 10% instead, and timing figures through them
 are estimates. The RAM needs 50 ps of hold on its inputs.
 
-The tile's timing views hold its input checks without on-chip variation and
-with sharp edges at its pins. Flat timing of the routed pair (runs 22 and 27)
-read the west config bus into tile W3 222 ps worse than the views did: 189 ps
-from a 1.32 ns edge at the tile's pin, which no limit flagged because the
-views have none at their inputs, and 26 ps from the derates. The quadrant's
-constraints therefore hold every pin, the macros' inputs included, to the
-cells' slew limit of 320 ps, and give the tiles' clock pins 25 ps more setup
-and 20 ps more hold uncertainty than the rest (55 ps and 30 ps).
+The tile's timing views agree with its netlist within the tolerance of
+section 9.5, and the quadrant's constraints give the tiles' clock pins that
+tolerance as extra uncertainty, 5 ps for setup and 5 ps for hold (35 ps and
+15 ps), so that a view error inside it cannot hide a violation. Until
+release 1.1 the views held their input checks without on-chip variation and
+with sharp edges at the pins, and the extra uncertainty was 25 ps and 20 ps.
+Flat timing of the routed pair (runs 22 and 27) then read the west config bus
+into tile W3 222 ps worse than the views did, 189 ps of it from a 1.32 ns
+edge at the tile's pin. The quadrant's constraints therefore hold every pin,
+the macros' inputs included, to the cells' slew limit of 320 ps.
 
 9.4 Cells and IR drop
 ---------------------
@@ -996,13 +998,35 @@ shows. The figure is compared as the difference of the worst slack at the
 port in two sessions, one on the netlist and one on a wrapper that holds the
 view as its only cell, with every port delay set to 0 (``make views-check``).
 
-The tile's views miss that tolerance, and the differences of the release
-build are listed in runs/handoff_checks.rst with their causes. Their input
-checks carry no on-chip variation, and their arcs do not follow the slew of
-the input driver as the netlist does. The quadrant's constraints give the
-tiles' clock pins 25 ps more setup and 20 ps more hold uncertainty for this
-(section 9.3), which covers the views' error only in part, so the quadrant
-is signed off on flat timing of the routed pair as well (section 10).
+A view may be pessimistic by as much as it may be optimistic, 5 ps. What
+remains between view and netlist comes from two simplifications. The arcs are
+tables over a grid of drivers and loads (below), and between grid points
+they are interpolated. At the pin, the view is a lumped capacitance, while in
+the netlist the driver sees the pin's net with its resistance. Both lie
+within 1.3 ps at the points of the check.
+
+The views are characterized from the routed netlist and its SPEF by
+scripts/views/timing_views.py, with the level's functional constraints, one
+session for each corner, clock pin driver and output load. Every input is
+driven in turn by seven cells from BUFx16f to INVxp33, so that its arcs
+follow the slew at the pin. The clock pin is driven by seven cells from
+BUFx24 to HB1xp67, among them the quadrant's clock leaf (BUFx4f, LVT), and
+outputs are loaded with 1 to 64 fF. At each point a setup or hold
+constraint is the worst slack through the input with a port delay of 0,
+less the clock's uncertainty and the driver delays that the level above
+counts itself. Clock-to-output delays carry the level's latest and earliest
+path in two arcs, each with the on-chip variation taken out, since the
+level above derates them by the same 5%. The quadrant's AXI ports are
+characterized against a virtual clock of clk_axi's period, which is how
+the die's master sees them, and its arcs refer to the clk_core pin with
+the exceptions of doc/integration.rst, section 11.4.
+
+``make views-check`` compares each view with its netlist at three points:
+the hand-off's own driver and loads (BUFx2 and 3 to 5 fF), the quadrant's
+clock leaf with BUFx4f data drivers and 6 fF, and a weak point (HB1xp67
+data drivers, a BUFx4f clock driver and 24 fF). The last two lie off the
+grid. The slews at the tiles' pins in the quadrant lie within the range
+that these points span (runs/views_1_2.rst).
 
 10. Verification
 ================

@@ -1,10 +1,13 @@
 # ===========================================================================
-# abstract.tcl   Tile LEF and a timing view of one corner
+# abstract.tcl   Early tile LEF and timing view of one corner
 # ===========================================================================
 
+# The quadrant's early synthesis reads these views of an unrouted tile. Their
+# check arcs hold no on-chip variation, and sign-off reads the views of
+# scripts/views/timing_views.py instead.
 # Run once for each corner, in a session of its own: with several corners
 # loaded, the fast view would take the slow clock-to-output.
-# Environment: ABSTRACT_STAGE (3_place, 4_cts or 6_final), ABSTRACT_CORNER
+# Environment: ABSTRACT_STAGE (3_place or 4_cts), ABSTRACT_CORNER
 # (slow, typical or fast), ABSTRACT_DIR, and LIB_FILES of that corner.
 
 set stage $::env(ABSTRACT_STAGE)

@@ -104,7 +104,7 @@ def check_inputs(arguments):
 # ---------------------------------------------------------------------------
 # Sessions
 # ---------------------------------------------------------------------------
-def run_session(arguments, out, level, corner, extra):
+def run_session(arguments, out, level, corner):
     env = {
         "HANDOFF_DESIGN": level,
         "HANDOFF_CORNER": corner,
@@ -113,50 +113,34 @@ def run_session(arguments, out, level, corner, extra):
         "HANDOFF_RULES": RULES,
         "PLATFORM_DIR": levels.PLATFORM_DIR,
     }
-    env.update(extra)
-    stem = "view" if extra else "extract"
-    log = out / "work" / f"{level}_{corner}_{stem}.log"
-    _, seconds = levels.run_tool(levels.openroad_command(HERE / "corner_views.tcl", arguments.threads),
+    log = out / "work" / f"{level}_{corner}_extract.log"
+    _, seconds = levels.run_tool(levels.openroad_command(HERE / "extract_corner.tcl", arguments.threads),
                                  log, env=env, timeout=arguments.timeout, marker="HANDOFF SESSION DONE")
-    print(f"handoff: {level} {corner} {stem} in {seconds:.0f} s")
+    print(f"handoff: {level} {corner} extract in {seconds:.0f} s")
 
 
 def extract(arguments, out):
     """The SPEF of each level and corner."""
     for level in ["mnr_tile", "mnr_quad"]:
         for corner in CORNERS:
-            run_session(arguments, out, level, corner, {})
-
-
-def timing_view_sdc(out, corner):
-    """The quadrant's functional SDC of the corner, for its timing view,
-    without set_driving_cell and with scan_en free, so that the view holds
-    the scan ports' arcs too."""
-    folder = out / "work" / "view_sdc"
-    folder.mkdir(parents=True, exist_ok=True)
-    source = out / "mnr_quad" / f"mnr_quad_functional_{corner}.sdc"
-    kept = []
-    dropped = 0
-    for line in levels.require_file(source, "functional SDC").read_text().splitlines():
-        if line.startswith("set_driving_cell ") or line == "set_case_analysis 0 [get_ports {scan_en}]":
-            dropped += 1
-            continue
-        kept.append(line)
-    if dropped != 2:
-        raise ScriptError(f"{source}: expected one set_driving_cell and the scan_en case, found {dropped} lines")
-    path = folder / f"mnr_quad_view_{corner}.sdc"
-    path.write_text("\n".join(kept) + "\n")
-    return path
+            run_session(arguments, out, level, corner)
 
 
 def quad_views(arguments, out):
-    """The quadrant's Liberty view of each corner and its LEF."""
-    for corner in CORNERS:
-        libraries = integration.libraries("mnr_quad", corner, out)
-        run_session(arguments, out, "mnr_quad", corner, {
-            "HANDOFF_SDC": timing_view_sdc(out, corner),
-            "HANDOFF_LIBS": " ".join(str(path) for path in libraries),
-        })
+    """The quadrant's Liberty view of each corner, characterized from its
+    netlist and parasitics on the hand-off's tile views, and its LEF"""
+    quad = Path(arguments.quad_results)
+    command = [sys.executable, str(PROJECT / "scripts" / "views" / "timing_views.py"),
+               "--level", "mnr_quad", "--odb", str(quad / "6_final.odb"),
+               "--netlist", str(out / "mnr_quad" / "mnr_quad.v"),
+               "--spef", str(out / "mnr_quad" / "mnr_quad_CORNER.spef"),
+               "--sdc", str(PROJECT / "constraints" / "mnr_quad_functional.sdc"),
+               "--tile-views", str(out / "mnr_tile"), "--out", str(out / "mnr_quad"),
+               "--work", str(out / "work" / "quad_views"), "--lef", "--jobs", str(arguments.jobs)]
+    text, seconds = levels.run_tool(command, out / "work" / "quad_views.log", timeout=arguments.timeout)
+    if "timing_views: FAIL" in text or text.count("timing_views: wrote") != len(CORNERS):
+        raise ScriptError(f"the quadrant's views were not written: see {out / 'work' / 'quad_views.log'}")
+    print(f"handoff: mnr_quad views in {seconds:.0f} s")
 
 
 # ---------------------------------------------------------------------------
@@ -221,6 +205,7 @@ def main():
     parser.add_argument("--quad-results", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=8, help="characterization sessions side by side")
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
     for name in ["tile_results", "tile_views", "quad_results", "out"]:

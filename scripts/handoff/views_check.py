@@ -37,6 +37,16 @@ set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -through [get_pin
 """
 VIEW_INSTANCE = "u_view"
 
+# Points at which each view is checked (drivers of the data inputs and of
+# clk_core, and the load of every output in fF): the hand-off's own, the
+# quadrant's clock leaf with other data drivers and loads, and a weak one.
+# Data drivers and loads are off the views' characterization grid.
+DRIVE_POINTS = {
+    "handoff": None,
+    "leaf": ("BUFx4f_ASAP7_75t_R", "BUFx4f_ASAP7_75t_L", 6),
+    "weak": ("HB1xp67_ASAP7_75t_R", "BUFx4f_ASAP7_75t_R", 24),
+}
+
 # Ports left out of the comparison, with the reason
 LEFT_OUT = {
     "clk_core": "the clock",
@@ -95,40 +105,62 @@ def port_names(port_list, direction, pattern):
 # ---------------------------------------------------------------------------
 # Measurement constraints
 # ---------------------------------------------------------------------------
-def measurement_sdc(level, mode, port_list, integration_sdc, view):
-    """The integration SDC with every port delay set to 0 against its clock;
-    the view's copy keeps only what refers to ports and clocks."""
+def measurement_sdc(level, mode, port_list, integration_sdc, view, point):
+    """The integration SDC with every port delay set to 0 against its clock,
+    and the point's drivers and loads; the view's copy keeps only what
+    refers to ports and clocks."""
     lines = []
+    drive = DRIVE_POINTS[point]
     for line in integration_sdc.read_text().splitlines():
         command = line.split(" ", 1)[0]
         if command in {"set_input_delay", "set_output_delay"}:
+            continue
+        if drive and command in {"set_driving_cell", "set_load"}:
             continue
         if view and ("[get_pins" in line or "[get_cells" in line):
             if command == "create_generated_clock" and level == "mnr_quad":
                 lines.append(AXI_CONSTRAINTS.replace("U_QUAD", VIEW_INSTANCE))
             continue
         lines.append(line)
+    if drive:
+        data, clock, load = drive
+        lines += [f"set_driving_cell -lib_cell {data} -pin Y [all_inputs]",
+                  f"set_driving_cell -lib_cell {clock} -pin Y [get_ports clk_core]",
+                  f"set_load {load} [all_outputs]"]
 
     axi = level == "mnr_quad" and mode != "scan_shift"
     scan = r"scan_.*" if mode == "scan_shift" else r"(?!scan_).*"
+    if axi and not view:
+        text = integration_sdc.read_text()
+        lines.append("create_clock -name clk_axi_port -period 1886 -waveform {0 943}")
+        for check in ["setup", "hold"]:
+            match = re.search(rf"^set_clock_uncertainty -{check} (\S+) \[get_clocks \{{clk_axi\}}\]$", text, re.MULTILINE)
+            if not match:
+                raise ScriptError(f"no {check} uncertainty of clk_axi in {integration_sdc}")
+            lines.append(f"set_clock_uncertainty -{check} {match.group(1)} [get_clocks clk_axi_port]")
     for direction, command in [("input", "set_input_delay"), ("output", "set_output_delay")]:
         groups = [("clk_core", port_names(port_list, direction, rf"(?!s_axi_){scan}"))]
         if axi:
             groups.append(("clk_axi", port_names(port_list, direction, r"s_axi_.*")))
         for clock, names in groups:
-            # The netlist's clk_axi is generated, and the timer would add its
-            # insertion up to the gate to a port delay against it.
-            flag = " -source_latency_included" if clock == "clk_axi" and not view else ""
+            # The netlist's clk_axi is generated inside. Its ports are timed
+            # against a virtual clock of its period and uncertainty, as the
+            # die's AXI master sees them: a delay against clk_axi itself would
+            # count its insertion up to the gate and a reconvergence credit on
+            # that path.
+            if clock == "clk_axi" and not view:
+                clock = "clk_axi_port"
             if names:
-                lines.append(f"{command} 0 -clock {clock}{flag} [get_ports {{{' '.join(names)}}}]")
+                lines.append(f"{command} 0 -clock {clock} [get_ports {{{' '.join(names)}}}]")
     return "\n".join(lines) + "\n"
 
 
-def session(out, work, level, mode, corner, port_list, view):
+def session(out, work, level, mode, corner, point, port_list, view):
     kind = "view" if view else "netlist"
-    stem = work / f"{level}_{mode}_{corner}_{kind}"
+    stem = work / f"{level}_{mode}_{corner}_{point}_{kind}"
     sdc = Path(f"{stem}.sdc")
-    sdc.write_text(measurement_sdc(level, mode, port_list, constraints_file(out, level, mode, corner), view))
+    sdc.write_text(measurement_sdc(level, mode, port_list, constraints_file(out, level, mode, corner),
+                                   view, point))
 
     lines = []
     for library in integration.libraries(level, corner, out):
@@ -196,17 +228,21 @@ def compare(netlist, view):
     return groups, problems
 
 
-def run(out, work, jobs):
+def run(out, work, jobs, chosen_levels=LEVELS, chosen_corners=CORNERS):
     tasks = []
     port_lists = {}
-    for level in LEVELS:
+    for level in chosen_levels:
         netlist = levels.require_file(out / level / f"{level}.v", f"{level} netlist")
         port_lists[level] = ports(netlist, level)
         wrapper(level, port_lists[level], work / f"{level}_view.v")
-        for corner in CORNERS:
+        for corner in chosen_corners:
             for mode in ["functional", "scan_shift"]:
-                tasks.append((level, mode, corner))
+                for point in DRIVE_POINTS:
+                    tasks.append((level, mode, corner, point))
 
+    # The run-time library copies are made once, ahead of the sessions.
+    for level, _, corner, _ in tasks:
+        integration.libraries(level, corner, out)
     results = {}
     with ThreadPoolExecutor(max_workers=jobs) as pool:
         running = {(task, view): pool.submit(session, out, work, *task, port_lists[task[0]], view)
@@ -214,29 +250,30 @@ def run(out, work, jobs):
         for key, future in running.items():
             results[key] = future.result()
 
-    lines = [f"{'level':<9} {'corner':<8} {'port group':<20} {'dir':<6} {'ports':>5} "
+    lines = [f"{'level':<9} {'corner':<8} {'point':<8} {'port group':<20} {'dir':<6} {'ports':>5} "
              f"{'setup ps':>9} {'hold ps':>9}  result"]
     failures = 0
-    for level in LEVELS:
-        for corner in CORNERS:
-            merged = {}
-            for mode in ["functional", "scan_shift"]:
-                groups, problems = compare(results[((level, mode, corner), False)],
-                                           results[((level, mode, corner), True)])
-                for name, entry in groups.items():
-                    if entry[1] is not None or entry[2] is not None:
-                        merged[name] = entry
-                for problem in problems:
-                    lines.append(f"    {level} {corner} {mode}: {problem}")
-                    failures += 1
-            for name, (direction, setup, hold, count) in sorted(merged.items()):
-                worst = max(abs(value) for value in (setup, hold) if value is not None)
-                bad = worst > TOLERANCE_PS
-                failures += bad
-                shown = lambda value: "-" if value is None else f"{value:+.2f}"  # noqa: E731
-                lines.append(f"{level:<9} {corner:<8} {name:<20} {direction:<6} {count:>5} "
-                             f"{shown(setup):>9} {shown(hold):>9}  {'FAIL' if bad else 'PASS'}")
-    for level in LEVELS:
+    for level in chosen_levels:
+        for corner in chosen_corners:
+            for point in DRIVE_POINTS:
+                merged = {}
+                for mode in ["functional", "scan_shift"]:
+                    groups, problems = compare(results[((level, mode, corner, point), False)],
+                                               results[((level, mode, corner, point), True)])
+                    for name, entry in groups.items():
+                        if entry[1] is not None or entry[2] is not None:
+                            merged[name] = entry
+                    for problem in problems:
+                        lines.append(f"    {level} {corner} {point} {mode}: {problem}")
+                        failures += 1
+                for name, (direction, setup, hold, count) in sorted(merged.items()):
+                    worst = max(abs(value) for value in (setup, hold) if value is not None)
+                    bad = worst > TOLERANCE_PS
+                    failures += bad
+                    shown = lambda value: "-" if value is None else f"{value:+.2f}"  # noqa: E731
+                    lines.append(f"{level:<9} {corner:<8} {point:<8} {name:<20} {direction:<6} {count:>5} "
+                                 f"{shown(setup):>9} {shown(hold):>9}  {'FAIL' if bad else 'PASS'}")
+    for level in chosen_levels:
         names = [name for name, _, _ in port_lists[level]]
         for name, reason in LEFT_OUT.items():
             if name in names:
@@ -251,13 +288,15 @@ def main():
     parser = argparse.ArgumentParser(description="Hand-off timing views against their netlists")
     parser.add_argument("--handoff", default=str(levels.BUILD_DIR / "handoff"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
+    parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     arguments = parser.parse_args()
     out = Path(arguments.handoff).resolve()
     work = out / "work" / "views_check"
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     try:
-        lines, failures = run(out, work, arguments.jobs)
+        lines, failures = run(out, work, arguments.jobs, arguments.levels, arguments.corners)
     except ScriptError as error:
         print(f"views_check: FAIL, {error}")
         return 1
