@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import os
 import re
 import shutil
 import sys
@@ -284,14 +285,151 @@ def run(out, work, jobs, chosen_levels=LEVELS, chosen_corners=CORNERS):
     return lines, failures
 
 
+# ---------------------------------------------------------------------------
+# Self-test
+# ---------------------------------------------------------------------------
+# Each line of a case shifts one arc of the ports that match a pattern in one
+# view by a number of ps, and names the verdict that the check must give
+# that port group. A setup or hold constraint is shifted as it stands; a
+# delay arc (delay_max or delay_min) is shifted before the derate.
+ARC_TABLES = {"setup": ("setup_rising", None), "hold": ("hold_rising", None),
+              "delay_max": ("rising_edge", "MAX_PATH"), "delay_min": ("rising_edge", "MIN_PATH")}
+
+
+def read_case(path):
+    shifts = []
+    for number, line in enumerate(levels.require_file(path, "self-test case").read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if (len(fields) != 6 or fields[0] not in LEVELS or fields[1] not in CORNERS
+                or fields[3] not in ARC_TABLES or fields[5] not in {"PASS", "FAIL"}):
+            raise ScriptError(f"unparsed line {path}:{number}: {line}")
+        shifts.append((fields[0], fields[1], fields[2], fields[3], float(fields[4]), fields[5]))
+    if not shifts:
+        raise ScriptError(f"no shift in {path}")
+    return shifts
+
+
+def shift_view(text, shifts):
+    """The view's text with the values of the chosen arcs shifted, and the
+    count of tables changed for each shift"""
+    counts = [0] * len(shifts)
+    lines = text.splitlines()
+    pin = timing_type = condition = None
+    in_values = False
+    chosen = []
+    for index, line in enumerate(lines):
+        stripped = line.strip()
+        match = re.match(r'pin \("([^"]+)"\)', stripped)
+        if match:
+            pin = match.group(1)
+            continue
+        if stripped.startswith("timing ()"):
+            timing_type = condition = None
+            continue
+        match = re.match(r"timing_type : (\w+);", stripped)
+        if match:
+            timing_type = match.group(1)
+            continue
+        match = re.match(r'sdf_cond : "(\w+)";', stripped)
+        if match:
+            condition = match.group(1)
+            continue
+        if re.match(r"(rise_constraint|fall_constraint|cell_rise|cell_fall)\(", stripped):
+            chosen = [number for number, (_, _, ports, arc, _, _) in enumerate(shifts)
+                      if pin and re.fullmatch(re.escape(ports).replace(r"\[\*\]", r"\[\d+\]"), pin)
+                      and ARC_TABLES[arc] == (timing_type, condition)]
+            for number in chosen:
+                counts[number] += 1
+            continue
+        if stripped.startswith("values ("):
+            in_values = True
+            continue
+        if in_values and stripped.startswith(");"):
+            in_values = False
+            chosen = []
+            continue
+        if in_values and chosen:
+            offset = sum(shifts[number][4] for number in chosen)
+            body = re.search(r'"([^"]*)"', line)
+            values = ", ".join(f"{float(word) + offset:.4f}" for word in body.group(1).split(","))
+            lines[index] = line[:body.start(1)] + values + line[body.end(1):]
+    return "\n".join(lines) + "\n", counts
+
+
+def selftest(out, work, jobs, case):
+    shifts = read_case(case)
+    copy = work / "handoff"
+    for folder in ["mnr_tile", "mnr_quad", "clusters"]:
+        (copy / folder).mkdir(parents=True, exist_ok=True)
+        for path in (out / folder).iterdir():
+            link = copy / folder / path.name
+            if not link.exists():
+                os.symlink(path, link)
+    (copy / "work").mkdir(exist_ok=True)
+    if not (copy / "work" / "liberty").exists():
+        os.symlink(out / "work" / "liberty", copy / "work" / "liberty")
+    for level, corner in sorted({(level, corner) for level, corner, *_ in shifts}):
+        name = f"{level}/{level}_{corner}.lib"
+        mine = [shift for shift in shifts if shift[:2] == (level, corner)]
+        text, counts = shift_view((out / name).read_text(), mine)
+        for shift, count in zip(mine, counts):
+            if count == 0:
+                raise ScriptError(f"the case matches no arc: {' '.join(map(str, shift))}")
+        (copy / name).unlink()
+        (copy / name).write_text(text)
+
+    levels_run = sorted({shift[0] for shift in shifts})
+    corners_run = sorted({shift[1] for shift in shifts})
+    (work / "check").mkdir()
+    lines, _ = run(copy, work / "check", jobs, levels_run, corners_run)
+    (work / "views_check.txt").write_text("\n".join(lines) + "\n")
+    wrong = []
+    for level, corner, ports, arc, offset, expected in shifts:
+        group = ports.split("[")[0]
+        verdicts = {line.split()[-1] for line in lines
+                    if line.split()[:2] == [level, corner] and len(line.split()) == 9
+                    and line.split()[3] == group}
+        if not verdicts:
+            wrong.append(f"{level} {corner} {group}: not in the check's output")
+        elif (expected == "FAIL") != ("FAIL" in verdicts):
+            wrong.append(f"{level} {corner} {group} shifted {offset:+.1f} ps ({arc}): "
+                         f"{'/'.join(sorted(verdicts))}, expected {expected}")
+    others = [line for line in lines if len(line.split()) == 9 and line.split()[-1] == "FAIL"
+              and (line.split()[0], line.split()[1], line.split()[3]) not in
+              {(level, corner, ports.split("[")[0]) for level, corner, ports, *_ in shifts}]
+    wrong += [f"unshifted group failed: {line}" for line in others]
+    for line in lines:
+        print(line)
+    for line in wrong:
+        print(f"    {line}")
+    return wrong
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hand-off timing views against their netlists")
     parser.add_argument("--handoff", default=str(levels.BUILD_DIR / "handoff"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--levels", nargs="+", default=LEVELS, choices=LEVELS)
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
+    parser.add_argument("--selftest", metavar="CASE", help="check views with the case's arcs shifted")
     arguments = parser.parse_args()
     out = Path(arguments.handoff).resolve()
+    if arguments.selftest:
+        work = out / "work" / "views_selftest"
+        shutil.rmtree(work, ignore_errors=True)
+        work.mkdir(parents=True)
+        try:
+            wrong = selftest(out, work, arguments.jobs, Path(arguments.selftest).resolve())
+        except ScriptError as error:
+            print(f"views_check selftest: FAIL, {error}")
+            return 1
+        if wrong:
+            print(f"views_check selftest: FAIL, {len(wrong)} verdicts other than the case's")
+            return 1
+        print("views_check selftest: PASS, every shifted group got the case's verdict")
+        return 0
     work = out / "work" / "views_check"
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)

@@ -233,8 +233,11 @@ proc net_capacitance {port} {
   }
   return $high
 }
-foreach port [concat $data_inputs [list $clock_port]] {
+foreach port [all_inputs] {
   puts $out [join [list cap [get_full_name $port] [net_capacitance $port]] "\t"]
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  puts $out [join [list direction [get_full_name $port] [get_property $port direction]] "\t"]
 }
 dict for {name entry} $::view::port_clock {
   puts $out [join [list port $name {*}$entry] "\t"]

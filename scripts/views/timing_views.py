@@ -257,6 +257,8 @@ def read_measurements(path):
             data["caps"][fields[1]] = float(fields[2])
         elif kind == "port" and len(fields) == 4:
             data["ports"][fields[1]] = (fields[2], fields[3])
+        elif kind == "direction" and len(fields) == 3:
+            data.setdefault("directions", {})[fields[1]] = fields[2]
         elif kind == "unread" and len(fields) == 2:
             data.setdefault("unread", []).append(fields[1])
         elif kind == "in" and len(fields) == 14:
@@ -270,6 +272,8 @@ def read_measurements(path):
     for key in ["derate", "grid"]:
         if key not in data:
             raise ScriptError(f"no {key} line in {path}")
+    if set(data.get("directions", {}).values()) - {"input", "output"}:
+        raise ScriptError(f"a port of {path} is neither input nor output")
     for port in data.get("unread", []):
         data["ports"].pop(port, None)
     if not data["ports"]:
@@ -401,10 +405,7 @@ def table_text(name, template, table, indent, index=None):
 def pin_text(data, port, indent):
     pad = " " * indent
     lines = [f'{pad}pin ("{port}") {{\n']
-    if port not in data["ports"]:
-        direction = "input" if port in data["caps"] else "output"
-    else:
-        direction = data["ports"][port][0]
+    direction = data["directions"][port]
     lines.append(f"{pad}  direction : {direction};\n")
     if direction == "input":
         lines.append(f"{pad}  capacitance : {data['caps'].get(port, 0.0):.4f};\n")
@@ -509,10 +510,13 @@ def liberty(level, corner, data, ports):
 
     text.append(f'  cell ("{level}") {{\n    area : {data["area"]:.3f};\n    is_macro_cell : true;\n')
     text.append(clock_pin_text(data, 4))
+    # Supply pins of the LEF, without arcs, so that both views list the same pins
+    for supply in data["supplies"]:
+        text.append(f'    pin ("{supply}") {{\n      direction : input;\n      capacitance : 0.0000;\n    }}\n')
     for port in sorted(singles):
         text.append(pin_text(data, port, 4))
     for bus, bits in sorted(buses.items()):
-        direction = "input" if f"{bus}[{bits[0]}]" in data["caps"] else "output"
+        direction = data["directions"][f"{bus}[{bits[0]}]"]
         text.append(f'    bus ("{bus}") {{\n      bus_type : {bus};\n      direction : {direction};\n')
         for bit in sorted(bits, reverse=True):
             text.append(pin_text(data, f"{bus}[{bit}]", 6))
@@ -545,15 +549,19 @@ def abstract(level, arguments, work):
     levels.run_tool(levels.openroad_command(HERE / "abstract_lef.tcl", arguments.threads),
                     work / f"{level}_lef.log", env={"VIEW_ODB": arguments.odb, "VIEW_LEF": lef},
                     timeout=arguments.timeout, marker="ABSTRACT LEF DONE")
-    match = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", lef.read_text(), re.MULTILINE)
+    text = lef.read_text()
+    match = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", text, re.MULTILINE)
     if not match:
         raise ScriptError(f"no SIZE in {lef}")
-    return float(match.group(1)) * float(match.group(2))
+    supplies = re.findall(r"^\s*PIN\s+(\S+)\s*\n(?:(?!\s*END).*\n)*?\s*USE\s+(?:POWER|GROUND)\s*;", text, re.MULTILINE)
+    if not supplies:
+        raise ScriptError(f"no supply pin in {lef}")
+    return float(match.group(1)) * float(match.group(2)), sorted(set(supplies))
 
 
-def write_view(level, corner, arguments, work, area, sessions):
+def write_view(level, corner, arguments, work, abstract_figures, sessions):
     data = characterize(level, corner, arguments, work, sessions)
-    data["area"] = area
+    data["area"], data["supplies"] = abstract_figures
     tables = driver_tables(corner, sorted({cell for cell, _ in DATA_DRIVERS + CLOCK_DRIVERS}))
     data["clock_model"] = [driven(tables, driver, data["caps"]["clk_core"], data["derate"])
                            for driver in CLOCK_DRIVERS]
@@ -562,6 +570,9 @@ def write_view(level, corner, arguments, work, area, sessions):
                           for port, (direction, _) in data["ports"].items() if direction == "input"}
     ports = port_list(arguments.netlist, level)
     unknown = sorted(set(data["ports"]) - set(ports))
+    missing = sorted(set(ports) - set(data.get("directions", {})))
+    if missing:
+        raise ScriptError(f"netlist ports without a direction in the measurements: {', '.join(missing[:5])}")
     if unknown:
         raise ScriptError(f"measured ports not in the netlist: {', '.join(unknown[:5])}")
     path = Path(arguments.out) / f"{level}_{corner}.lib"
@@ -592,12 +603,12 @@ def main():
     work = Path(arguments.work).resolve() if arguments.work else out.parent / f"{out.name}_work"
     work.mkdir(parents=True, exist_ok=True)
     try:
-        area = abstract(arguments.level, arguments, work)
+        abstract_figures = abstract(arguments.level, arguments, work)
         for corner in arguments.corners:
             session_libraries(arguments.level, corner, work, arguments.tile_views)
         with ThreadPoolExecutor(max_workers=arguments.jobs) as sessions, \
                 ThreadPoolExecutor(max_workers=len(arguments.corners)) as pool:
-            running = [pool.submit(write_view, arguments.level, corner, arguments, work, area, sessions)
+            running = [pool.submit(write_view, arguments.level, corner, arguments, work, abstract_figures, sessions)
                        for corner in arguments.corners]
             for future in running:
                 print(f"timing_views: wrote {future.result()}")
