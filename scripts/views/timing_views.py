@@ -447,12 +447,16 @@ def clock_pin_text(data, indent):
     clock_model = data["clock_model"][middle]
     text = (f'{pad}pin ("clk_core") {{\n{pad}  direction : input;\n{pad}  clock : true;\n'
             f"{pad}  capacitance : {data['caps']['clk_core']:.4f};\n")
-    for kind, (rise, fall) in [("min", ((tree[0] - clock_model[2]) / early, (tree[2] - clock_model[3]) / early)),
-                               ("max", ((tree[1] - clock_model[0]) / late, (tree[3] - clock_model[1]) / late))]:
-        text += (f"{pad}  timing () {{\n{pad}    timing_type : {kind}_clock_tree_path;\n"
-                 f"{pad}    timing_sense : positive_unate;\n"
-                 f'{pad}    cell_rise (scalar) {{ values ("{rise:.4f}"); }}\n'
-                 f'{pad}    cell_fall (scalar) {{ values ("{fall:.4f}"); }}\n{pad}  }}\n')
+    # The falling edge of clk_core comes half a period after the rising one.
+    half = data["clocks"]["clk_core"][0] / 2.0
+    for kind, (rise, fall) in [("min", ((tree[0] - clock_model[2]) / early, (tree[2] - half - clock_model[3]) / early)),
+                               ("max", ((tree[1] - clock_model[0]) / late, (tree[3] - half - clock_model[1]) / late))]:
+        # Laid out as the model writer does, which the quadrant's clock
+        # balance (flow/mnr_quad/clock_balance.tcl) reads.
+        text += (f"{pad}  timing() {{\n{pad}    timing_sense : positive_unate;\n"
+                 f"{pad}    timing_type : {kind}_clock_tree_path;\n"
+                 f'{pad}    cell_rise(scalar) {{\n{pad}      values("{rise:.5f}");\n{pad}    }}\n'
+                 f'{pad}    cell_fall(scalar) {{\n{pad}      values("{fall:.5f}");\n{pad}    }}\n{pad}  }}\n')
     return text + f"{pad}}}\n"
 
 
