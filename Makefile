@@ -31,7 +31,7 @@ TILE_RTL    := rtl/mnr_defines.vh rtl/mnr_clock_gate.v rtl/mnr_tile_table.v \
 
 .PHONY: all test ci bench tile-stamps tile-synth tile-place tile-cts tile-route tile \
         tile-place-check tile-views quad-place-check quad-stamps quad-synth quad-floorplan quad-place quad signoff-tile \
-        signoff-quad bump-sources own-checks own-selftests signoff clean
+        signoff-quad bump-sources own-checks own-selftests boundary-compare signoff clean
 
 all: tile
 
@@ -191,6 +191,11 @@ own-checks:
 	python3 scripts/flat_timing/flat_timing.py
 	python3 scripts/ir_maps/ir_maps.py
 	python3 scripts/figures/figures.py
+
+# The quadrant's timing through the tiles' boundaries by the tiles' views
+# against flat timing of the routed pair
+boundary-compare:
+	python3 scripts/flat_timing/boundary_compare.py
 
 own-selftests:
 	python3 scripts/scan_shift/scan_shift.py --selftest --stage $(SIM_STAGE)

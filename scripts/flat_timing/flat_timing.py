@@ -56,7 +56,8 @@ def level_inputs(level, arguments, corner, notes):
 def session_inputs(arguments, corner, notes):
     tile = level_inputs("mnr_tile", arguments, corner, notes)
     quad = level_inputs("mnr_quad", arguments, corner, notes)
-    libraries = levels.cell_libraries(corner) + levels.macro_libraries()
+    libraries = (levels.session_cell_libraries(corner, Path(arguments.work) / "liberty")
+                 + levels.macro_libraries())
     propagated = tile["stage"] in levels.TREE_STAGES and quad["stage"] in levels.TREE_STAGES
     if arguments.ideal_clocks:
         propagated = False

@@ -2,11 +2,13 @@
 # levels.py   Databases, views and tool runs of both levels
 # ===========================================================================
 
+import gzip
 import os
 import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 from pathlib import Path
 
@@ -118,6 +120,39 @@ def cell_libraries(corner):
                 raise ScriptError(f"missing file: {group} {flavour} {tag} library in {LIB_DIR}")
             libraries.append(found[0])
     return libraries
+
+
+# The kit's ICG views condition their clock arc on (ENA) + (!ENA * SE), and
+# with SE held at 1 the timer passes no clock edge through the gate, which
+# leaves every register behind a table clock gate untimed in shift.
+# Sign-off reads the SEQ libraries without the condition, and so do the
+# project's own sessions, from run-time copies.
+GATE_CONDITION = re.compile(r'^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$', re.MULTILINE)
+
+
+def gate_library(path, folder):
+    """The run-time copy of a SEQ library without the ICG condition"""
+    folder = Path(folder)
+    folder.mkdir(parents=True, exist_ok=True)
+    copy = folder / path.name.replace(".gz", "")
+    if copy.is_file():
+        return copy
+    opener = gzip.open if path.suffix == ".gz" else open
+    with opener(path, "rt") as handle:
+        text = handle.read()
+    patched, count = GATE_CONDITION.subn("", text)
+    if count == 0:
+        raise ScriptError(f"no clock gate condition found in {path}")
+    scratch = copy.with_name(f"{copy.name}.{os.getpid()}.{threading.get_ident()}.tmp")
+    scratch.write_text(patched)
+    os.replace(scratch, copy)
+    return copy
+
+
+def session_cell_libraries(corner, folder):
+    """The corner's cell libraries, the SEQ ones as run-time copies"""
+    return [gate_library(path, folder) if "_SEQ_" in path.name else path
+            for path in cell_libraries(corner)]
 
 
 def macro_libraries():

@@ -38,35 +38,14 @@ SLEW_STEP = 0.5
 # still times against clk_core for the flow above
 FREE_INPUTS = ["scan_en"]
 
-GATE_CONDITION = re.compile(r'^\s*when\s*:\s*"\(ENA\) \+ \(!ENA \* SE\)"\s*;\s*$', re.MULTILINE)
 BIT = re.compile(r"^(.+)\[(\d+)\]$")
 
 
 # ---------------------------------------------------------------------------
 # Libraries of a session
 # ---------------------------------------------------------------------------
-def gate_library(path, folder):
-    """A run-time copy of a SEQ library without the ICG clock arcs' when
-    condition, as sign-off reads it."""
-    folder.mkdir(parents=True, exist_ok=True)
-    copy = folder / path.name.replace(".gz", "")
-    if copy.is_file():
-        return copy
-    opener = gzip.open if path.suffix == ".gz" else open
-    with opener(path, "rt") as handle:
-        text = handle.read()
-    patched, count = GATE_CONDITION.subn("", text)
-    if count == 0:
-        raise ScriptError(f"no clock gate condition found in {path}")
-    scratch = copy.with_suffix(".tmp")
-    scratch.write_text(patched)
-    scratch.rename(copy)
-    return copy
-
-
 def session_libraries(level, corner, work, tile_views):
-    found = [gate_library(path, work / "liberty") if "_SEQ_" in path.name else path
-             for path in levels.cell_libraries(corner)]
+    found = levels.session_cell_libraries(corner, work / "liberty")
     if level == "mnr_quad":
         found += levels.macro_libraries()
         found.append(levels.tile_view(corner, tile_views))

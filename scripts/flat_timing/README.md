@@ -12,6 +12,14 @@ sign-off, and the clocks are propagated once both levels have a tree.
     python3 scripts/flat_timing/flat_timing.py
     python3 scripts/flat_timing/flat_timing.py --selftest
 
+The kit's SEQ libraries are read from run-time copies without the clock
+gates' condition on the test enable, as sign-off reads them. With the
+condition, the timer passes no clock edge through a gate whose test enable
+is held at 1, and in shift the registers behind the tiles' table clock
+gates launched nothing (five of W3's eight scan outputs had no path, run
+44's databases). Release 1.1's flat figures in shift came from sessions
+with the condition.
+
 ## 1. Inputs
 
 A level's database is the newest of 6_final, 5_3_fillcell, 5_2_route,
@@ -53,3 +61,52 @@ file or tool error. The self-test feeds it a small netlist with a missing
 tile SPEF, with a SPEF that lacks one net, and with sign-off constraints
 that name no reference register, and passes only if all three runs fail for
 those reasons.
+
+## 3. Tile boundaries, by view and flat
+
+`boundary_compare.py` compares the quadrant's timing through the tiles'
+boundaries as its sign-off sees it, with each tile by its Liberty view, with
+flat timing of the routed pair. Each mode and corner gets two sessions of
+`boundary_session.tcl`, which read the inputs, port references and
+constraints of `flat_timing.py`. The view session reads the tile's view of
+the corner from `build/mnr_tile/views/`, or from `--tile-views`, and finds
+the 10 worst setup and the 10 worst hold paths through a data pin of any
+tile, one for each endpoint. The flat session times each of them again
+through the same tile pins, from the same quadrant startpoint or to the same
+quadrant endpoint. A side that lies inside a tile is matched through the
+tile pin alone.
+
+    python3 scripts/flat_timing/boundary_compare.py --tile-views DIR
+    python3 scripts/flat_timing/boundary_compare.py --selftest
+
+The quadrant's constraints give the tiles' clock pins 5 ps more uncertainty
+than `clk_core` has, 35 ps for setup and 15 ps for hold. By view that pin is a
+cell pin, and the checks at the tile's inputs carry it. Flat it is a
+hierarchical pin, and the timer does not pass its uncertainty on to the
+registers below: the flat checks inside the tiles read 30 ps and 10 ps.
+The table therefore gives the raw difference (view slack less flat slack,
+positive where the view is optimistic), the extra uncertainty of the view's
+check over the flat one, and the judged difference, raw plus extra. The
+judged difference is held to 5 ps either way (doc/specification.rst, section
+9.5). That tolerance bounds the view's own error, and the extra uncertainty
+is a margin that the quadrant adds on top of the view, so it is taken out
+before the view is judged. A raw difference beyond 5 ps that the margin
+accounts for is marked PASS*.
+
+One workaround keeps the flat session comparable. The timer finds no path
+through two hierarchical pins on one wire, as from one tile straight into
+the next, so the first of them is taken at its driver inside the tile, and
+the table notes it. In shift both sessions read the kit's SEQ libraries
+without the clock gates' condition on the test enable, as every session of
+these scripts does (section 1).
+
+The run fails on a judged difference beyond 5 ps, on a path that the flat
+session does not find, on a differing uncertainty where the path ends
+outside the tiles, on a black box, a net without parasitics, a missing file,
+a tool error or an unparsed line. The tables go to
+`boundary/boundary_compare.txt` in the work folder, and each session's log,
+results and path reports to `boundary/sessions/MODE_CORNER/view` and `flat`.
+The self-test copies the tile view with the arcs named in
+`tests/cases/flat_timing/view_shift.txt` moved by 10 ps (the setup checks of
+the scan inputs), runs that case's mode and corner on the copy, and passes
+only if the run fails on paths through those pins and on nothing else.
