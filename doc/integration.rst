@@ -362,10 +362,12 @@ edge, as below.
     set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -through $outputs -to [get_clocks axi_clock]
 
 The view's inputs ``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]`` have no
-arc, since the slave ignores them. These exceptions are timed by
-scripts/handoff/views_check.py, once on the view (with a virtual clock for
-the die's AXI clock) and once on the quadrant's netlist with its own
-``clk_axi``, and section 11.5 compares the two.
+arc, since the slave ignores them. The AXI arcs are characterized against a
+virtual clock of ``clk_axi``'s period at the quadrant's pins, which is how the
+die's AXI clock meets them, so the view with these exceptions times as the
+quadrant's netlist does. scripts/handoff/views_check.py times both, the view
+with a virtual clock for the die's AXI clock and the netlist with such a
+clock at its ports, and section 11.5 compares the two.
 
 11.5 Checks of the hand-off
 ---------------------------
@@ -382,67 +384,60 @@ functional SDC with the flow's hold cut between ``clk_core`` and ``clk_axi``
 added back (tests/cases/handoff), and passes only if the check fails at every
 corner.
 
-``make views-check`` (scripts/handoff/views_check.py) times each level's
-Liberty view in a wrapper of one instance, and the level's netlist and SPEF,
-with the mode's SDC and every port delay set to 0 against its clock. The
-difference of the worst setup and hold slack at each port is the difference
-of the view's setup and hold requirement (inputs) or clock-to-output delay
-(outputs) from the netlist's. The largest difference of each port group and
-corner is reported, and the tolerance of 5 ps is derived in the
-specification, section 9.5.
+``make handoff`` then runs scripts/handoff/views_check.py (also ``make
+views-check``), which times each level's Liberty view in a wrapper of one
+instance, and the level's netlist and SPEF, with the mode's SDC and every port
+delay set to 0 against its clock. The difference of the worst setup and hold
+slack at each port is the difference of the view's setup and hold
+requirement (inputs) or clock-to-output delay (outputs) from the netlist's.
+Each view is checked at three points of drivers and loads (the hand-off's
+own, the quadrant's clock leaf, and a weak one, specification, section 9.5),
+and the largest difference of each port group, point and corner is
+reported against the tolerance of 5 ps. ``make views-selftest`` shifts arcs
+of the views by the figures of tests/cases/views/shifted_arcs.tsv and passes
+only if the check fails the groups shifted beyond the tolerance and no
+others.
 
 11.6 What the views give the die
 --------------------------------
 
-The views do not agree with their netlists within the tolerance. The largest
-differences of the release build (run 44) at the slow corner are listed
-below, as view less netlist: a positive figure means that the view promises
-more slack than the netlist has. runs/handoff_checks.rst holds every port
-group and corner.
+The Liberty views of both levels are characterized from their routed
+netlists and SPEF (specification, section 9.5) and agree with them within
+5 ps at every port group, corner and check point: on release 1.2's build
+(run 47) within -1.15 and +1.30 ps, view less netlist.
+runs/views_check_run47.txt holds every line. The die can therefore time the
+quadrant by its view, with the AXI exceptions of section 11.4, and need not
+read the quadrant's netlists and SPEF for the ports' timing.
 
-================  ==========================  ==========  ==========
-View              Ports                       Setup       Hold
-================  ==========================  ==========  ==========
-mnr_tile          inputs                      +34.9 ps    +32.3 ps
-mnr_tile          outputs                     +17.7 ps    +10.4 ps
-mnr_quad          clk_core inputs             +58.9 ps    +58.7 ps
-mnr_quad          outputs but scan_out_east   +7.1 ps     +50.8 ps
-mnr_quad          scan_out_east                +7.0 ps    +227.8 ps
-mnr_quad          AXI ports, with 11.4        -88.2 ps    -62.7 ps
-================  ==========================  ==========  ==========
-
-The views' check arcs carry no on-chip variation: with the derates taken out
-of both sessions, the quadrant's clk_core inputs agree within -0.7 and
-+3.9 ps and the tile's inputs within 0.01 ps once the input drivers are
-taken out as well. The early clock-to-output of ``scan_out_east`` in the
-view follows the chain and leaves out the shorter path from the clamp stage
-register (``u_stage_clamp_scan``), which holds its value during shift. The
-AXI figures are pessimistic, so the exceptions of section 11.4 on the view
-are safe but cost up to 88 ps. The die must therefore not sign off the
-quadrant's ports on its view alone, but time the quadrant flat from the
-hand-off's netlists and SPEF, the tile's netlist and SPEF under each tile
-instance, as scripts/flat_timing/flat_timing.py does. The quadrant itself is signed
-off with 25 ps and 20 ps of extra uncertainty on the tiles' clock pins and
-by flat timing of the routed pair (specification, section 9.5).
+The views follow the slew at each input and at the clock pin, and the load
+at each output, over the grid of the specification. They carry the level's
+on-chip variation in their checks and give each output its latest and its
+earliest path as two arcs, which the die derates by its own 5%. Three
+limits remain. A pin driven through a long wire reads up to 5.5 ps off
+inside the quadrant, where E3's clock pin sits 16.6 ps of wire from its
+leaf at FF; the die should give the quadrant's clock pin its own 5 ps of
+extra uncertainty, as the quadrant gives its tiles. Edges slower than the
+grid's (about 120 ps at the smallest pins) are extrapolated and read
+pessimistic. The asynchronous ports, ``scan_en`` in shift and the four
+unread address bits have no arcs to check against (section 11.5).
 
 12. Open items
 ==============
 
-Release 1.1 is declared at commit c0b805c (runs/release_1_1.rst) and changes
-only the hand-off: the SDC files of section 11.3 and the checks of section
-11.5. Its build (run 44) gives SIGNOFF PASS at both levels in all three
-modes, flat timing and the project's other scripts pass, ``signoff run
---release`` passes at both levels, and ``make handoff`` passes with its
-check. Release 1.0 (commit bd1022a) is recorded in runs/release_1_0.rst.
-signoff/pending holds one row of the project's own: the Liberty views
-differ from their netlists beyond the tolerance (section 11.6), so the die
-must time the quadrant flat. Margins an integrator should know: quadrant
-setup +6.0 ps at the slow corner and hold +1.2 ps at the fast corner (the
-AXI read-data crossing); flat timing +6 ps and +1 ps. These figures differ
-between machines by up to 0.4 ps of setup and 2 ps of hold
-(runs/repeatability.rst). Figures through the image RAM and the clusters
-rest on their typical-only views and are estimates. The quadrant is built
-on the routed tile's views; its routed database passes through an ECO stage
-(useful skew at register groups, slew, setup and hold repair), a detour
-stage and a trim (clock pads and path buffers to LVT) before the final
-views.
+Release 1.2 is declared at commit 15b3296 (runs/release_1_2.rst). The views
+of both levels agree with their netlists (section 11.6), the quadrant is
+rebuilt on the tile's new views, and its build (run 47) gives SIGNOFF PASS
+at both levels in all three modes; flat timing and the project's other
+scripts pass, ``signoff run --release`` passes at both levels, and ``make
+handoff`` passes with both its checks. Releases 1.1 (commit c0b805c) and 1.0
+(commit bd1022a) are recorded in runs/release_1_1.rst and
+runs/release_1_0.rst. signoff/pending holds one row of the project's own:
+through the tiles' pins the quadrant's timing by the views and flat timing
+differ beyond 5 ps in 17 of 120 path checks (section 11.6). Margins an
+integrator should know: quadrant setup +8.1 ps at the slow corner and hold
++1.9 ps at the fast corner (an AXI write address input); flat timing +8 ps
+and +2 ps. Figures through the image RAM and the clusters rest on their
+typical-only views and are estimates. The quadrant's routed database passes
+through an ECO stage (useful skew at register groups, slew, setup and hold
+repair), a detour stage and a trim (clock pads and path buffers to LVT)
+before the final views.

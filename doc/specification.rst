@@ -991,8 +991,8 @@ above times it by that view alone. A view agrees with its netlist when, at
 every port, its setup and hold requirement (inputs) or its clock-to-output
 delay (outputs) is within 5 ps of the same figure timed on the netlist and
 SPEF with the level's SDC of the mode. The tolerance follows from the
-margins at the quadrant. Its sign-off ends with 5.6 ps of setup and 1.2 ps of
-hold slack, and a view error passes one for one into the slack of the level
+margins at the quadrant. Its sign-off ends with 8.1 ps of setup and 1.9 ps of
+hold slack (run 47), and a view error passes one for one into the slack of the level
 above, so an error beyond 5 ps can hide a violation that only flat timing
 shows. The figure is compared as the difference of the worst slack at the
 port in two sessions, one on the netlist and one on a wrapper that holds the
@@ -1002,8 +1002,12 @@ A view may be pessimistic by as much as it may be optimistic, 5 ps. What
 remains between view and netlist comes from two simplifications. The arcs are
 tables over a grid of drivers and loads (below), and between grid points
 they are interpolated. At the pin, the view is a lumped capacitance, while in
-the netlist the driver sees the pin's net with its resistance. Both lie
-within 1.3 ps at the points of the check.
+the netlist the driver sees the pin's net with its resistance. At the points
+of the check both lie within 1.3 ps (run 47). In the quadrant a tile's pin
+can sit at the end of a long wire, and there the second grows: E3's clock
+leaf reaches its pin through 16.6 ps of wire at FF, and paths into E3 read
+up to 5.5 ps optimistic by view, which the extra uncertainty of section 9.3
+covers but for 0.47 ps.
 
 The views are characterized from the routed netlist and its SPEF by
 scripts/views/timing_views.py, with the level's functional constraints, one
@@ -1025,8 +1029,16 @@ the exceptions of doc/integration.rst, section 11.4.
 the hand-off's own driver and loads (BUFx2 and 3 to 5 fF), the quadrant's
 clock leaf with BUFx4f data drivers and 6 fF, and a weak point (HB1xp67
 data drivers, a BUFx4f clock driver and 24 fF). The last two lie off the
-grid. The slews at the tiles' pins in the quadrant lie within the range
-that these points span (runs/views_1_2.rst).
+grid. The drivers of the grid give the tile's data pins edges of 4 to about
+120 ps, and the views' tables extrapolate beyond. The quadrant's config bus
+gives slower edges at some tiles (240 ps at E3's ``config_data[23]``, up
+to 286 ps at W1's), where the view reads up to 12.7 ps pessimistic against
+flat timing (run 47, runs/release_1_2.rst).
+
+The quadrant's timing through the tiles' pins by the views is compared with
+flat timing of the routed pair by ``make boundary-compare``, on the ten
+worst setup and hold paths of each mode at SS and FF, with the tiles' extra
+clock pin uncertainty (section 9.3) taken out of the view's slack.
 
 10. Verification
 ================

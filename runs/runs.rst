@@ -64,3 +64,4 @@ The runs are listed below.
    "44", "both", "commit f9cea2d from a clean checkout (make signoff), pulled forward to c0b805c for the hand-off (no layout input changed; the stage stamps rebuilt nothing)", "GDS, sign-off runs and own scripts: tile SIGNOFF PASS (28 groups), quadrant SIGNOFF PASS (30 groups, lock included), own scripts pass; release runs of both levels, hand-off checks (runs/release_1_1.rst)", "+6.0", "0", "+1.16", "0", "0", "1,027", "release_1_1.rst"
    "45", "tile", "run 44's commit in a second clean checkout beside it, lowest priority", "global route (detailed route killed by the kernel for memory); equal to run 44 at every stage it holds", "-", "-", "-", "0", "-", "-", "repeatability.rst"
    "46", "quad", "run 44's commit in a checkout at a longer path, on run 44's tile views", "GDS (no sign-off run): equal to run 44 at every stage, 6_final included", "-", "-", "-", "0", "-", "-", "repeatability.rst"
+   "47", "both", "tile views characterized from the netlist (scripts/views/timing_views.py) for the quadrant's flow and sign-off; the tiles' extra clock pin uncertainty 5 ps for setup and hold; commit 4ebf407 from a clean checkout (tile), pulled to cf81882 for the views and the quadrant (two earlier starts stopped in the quadrant's synthesis and clock step)", "GDS, sign-off runs and own scripts: tile SIGNOFF PASS (28 groups), quadrant SIGNOFF PASS (30 groups), own scripts pass; release runs of both levels; hand-off, hand-off check and views check pass; boundary comparison: 17 of 120 checks beyond 5 ps (runs/release_1_2.rst)", "+8.1", "0", "+1.93", "0", "0", "1,031", "release_1_2.rst"
