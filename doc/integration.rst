@@ -414,9 +414,9 @@ at each output, over the grid of the specification. They carry the level's
 on-chip variation in their checks and give each output its latest and its
 earliest path as two arcs, which the die derates by its own 5%. Three
 limits remain. A pin driven through a long wire reads up to 5.5 ps off
-inside the quadrant, where E3's clock pin sits 16.6 ps of wire from its
-leaf at FF; the die should give the quadrant's clock pin its own 5 ps of
-extra uncertainty, as the quadrant gives its tiles. Edges slower than the
+inside the quadrant, where the east tiles' clock pins sit 15 to 25 ps of
+wire from their leaves at FF; the die should give the quadrant's clock pin
+its own 5 ps of extra uncertainty, as the quadrant gives its tiles. Edges slower than the
 grid's (about 120 ps at the smallest pins) are extrapolated and read
 pessimistic. The asynchronous ports, ``scan_en`` in shift and the four
 unread address bits have no arcs to check against (section 11.5).

@@ -1004,10 +1004,11 @@ tables over a grid of drivers and loads (below), and between grid points
 they are interpolated. At the pin, the view is a lumped capacitance, while in
 the netlist the driver sees the pin's net with its resistance. At the points
 of the check both lie within 1.3 ps (run 47). In the quadrant a tile's pin
-can sit at the end of a long wire, and there the second grows: E3's clock
-leaf reaches its pin through 16.6 ps of wire at FF, and paths into E3 read
-up to 5.5 ps optimistic by view, which the extra uncertainty of section 9.3
-covers but for 0.47 ps.
+can sit at the end of a long wire, and there the second grows: the east
+tiles' clock leaves stand outside the east region and reach their pins
+through 15 to 25 ps of wire at FF, and paths into E3 read up to 5.5 ps
+optimistic by view, which the extra uncertainty of section 9.3 covers but
+for 0.47 ps.
 
 The views are characterized from the routed netlist and its SPEF by
 scripts/views/timing_views.py, with the level's functional constraints, one

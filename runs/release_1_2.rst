@@ -155,14 +155,19 @@ raw difference, extra uncertainty, judged difference, ps).
   grid's drivers give so small a pin. The table extrapolates and reads
   12.7 ps pessimistic. W1's ``config_data[30]`` has the quadrant's slowest
   edge, 286 ps.
-- E3's ``north_in`` hold at FF (eight checks over three modes): E3's clock
-  leaf reaches the tile's clock pin through 16.6 ps of wire, which the view
-  takes as a lumped pin at the end of the quadrant's net. The view reads 5.1
-  to 5.5 ps optimistic, and with the extra uncertainty the sign-off slack
-  is 0.13 to 0.47 ps above flat.
-- E0's ``scan_in[4]`` setup at FF (5.2 ps pessimistic) and E3's
-  ``scan_out[3]`` setup in shift at FF (5.1 ps optimistic, with 4.35 ns of
-  slack): causes not shown.
+- The rest, at FF, are at E0 and E3. No top cell may stand in the east
+  region, so the east tiles' clock leaves stand in the VDD channel beside
+  it, and their wires reach the tiles' clock pins with 15.3 ps (E0),
+  24.9 ps (E1) and 16.6 ps (E3) of delay at FF; the west tiles' leaves are
+  1.2 to 1.4 ps from their pins. The view takes the pin as a lumped
+  capacitance at the end of the quadrant's net, while flat timing drives
+  the quadrant's and the tile's wire as one net (at E3 the first buffer
+  inside reads 51.3 ps behind the leaf flat, against 16.6 ps of wire and the
+  view's arc). E3's ``north_in`` hold (eight checks over three modes) reads
+  5.1 to 5.5 ps optimistic by view, and with the extra uncertainty the
+  sign-off slack is 0.13 to 0.47 ps above flat. E0's ``scan_in[4]`` setup
+  reads 5.2 ps pessimistic, and E3's ``scan_out[3]`` setup in shift 5.1 ps
+  optimistic, with 4.35 ns of slack.
 
 No layout change was made for them: sign-off and flat timing pass, and the
 only optimistic difference that matters for timing (E3's hold) is covered by

@@ -135,11 +135,12 @@ Open: signoff/pending holds one row of the project's own,
 views and flat timing of the routed pair differ by more than 5 ps in 17 of
 120 path checks of run 47 (`make boundary-compare` fails). E3's config
 inputs see edges of up to 240 ps, beyond the 121 ps that the views' grid
-reaches at so small a pin, and the view reads 12.7 ps pessimistic there. E3's
-clock leaf reaches its pin through 16.6 ps of wire at FF, and its north
+reaches at so small a pin, and the view reads 12.7 ps pessimistic there. The
+east tiles' clock leaves stand outside the east region, 15 to 25 ps of wire
+from their pins at FF, which the view takes as a lumped pin: E3's north
 inputs' hold reads 5.1 to 5.5 ps optimistic by view, 0.47 ps at most once
-the tiles' 5 ps of extra uncertainty is counted; two smaller differences at
-E0 and E3 at FF have no cause shown. Sign-off and flat timing both pass.
+the tiles' 5 ps of extra uncertainty is counted, and two other paths at E0
+and E3 differ by 5.1 and 5.2 ps. Sign-off and flat timing both pass.
 Weaknesses that remain, with their figures: the quadrant's hold margin at
 the fast corner is 1.9 ps (an AXI write address input) and its setup
 margin 8.1 ps; flat timing's are 2 ps and 8 ps, and 5 ps of hold through a
