@@ -156,8 +156,9 @@ raw difference, extra uncertainty, judged difference, ps).
   12.7 ps pessimistic. W1's ``config_data[30]`` has the quadrant's slowest
   edge, 286 ps.
 - The rest, at FF, are at E0 and E3. No top cell may stand in the east
-  region, so the east tiles' clock leaves stand in the VDD channel beside
-  it, and their wires reach the tiles' clock pins with 15.3 ps (E0),
+  region, so the east tiles' clock leaves stand at its west edge
+  (x = 261.7 um, the region begins at 263.4 um), 41 um west of the tiles'
+  clock pins (x = 302.5 um), and their wires reach the pins with 15.3 ps (E0),
   24.9 ps (E1) and 16.6 ps (E3) of delay at FF; the west tiles' leaves are
   1.2 to 1.4 ps from their pins. The view takes the pin as a lumped
   capacitance at the end of the quadrant's net, while flat timing drives
