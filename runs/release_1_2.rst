@@ -176,6 +176,16 @@ the extra uncertainty but for 0.47 ps, against +5.14 ps of flat slack. A grid
 that reaches slower edges at small pins would remove the first group; it
 changes the views and so the quadrant, and was not run.
 
+``boundary_compare.py --selftest`` moves the setup checks of the tile's
+``scan_in`` pins by 10 ps in the slow view (tests/cases/flat_timing/
+view_shift.txt). On run 47 it first failed, because E3's ``config_data[23]``
+miss of the unshifted view counted as a failure off the shifted pins; the
+self-test now runs the unshifted view first and leaves its misses out of
+the count, and then passes::
+
+  === selftest: 1 failures of the unshifted view, not counted
+  SELFTEST PASS: the shifted view fails on 8 paths through scan_in[*] and on nothing else
+
 Stage digests
 -------------
 

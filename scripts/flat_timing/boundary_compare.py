@@ -423,10 +423,19 @@ def selftest(arguments):
     print(f"=== selftest: {moved} {case['arc']} arcs on {case['pins']} moved by "
           f"{case['shift_ps']:+.1f} ps in {views / source.name}")
 
-    # Run on the shifted view
-    arguments.tile_views = str(views)
+    # The unshifted view first: a miss of the design itself is no failure of
+    # the self-test, as long as the shifted view shows it alike.
     arguments.modes = [case["mode"]]
     arguments.corners = [case["corner"]]
+    arguments.work = str(work / "baseline")
+    try:
+        baseline, _ = boundary_compare(arguments)
+    except ScriptError as error:
+        print(f"SELFTEST FAIL: the unshifted view did not run: {error}")
+        return 1
+
+    # Run on the shifted view
+    arguments.tile_views = str(views)
     arguments.work = str(work)
     try:
         failures, notes = boundary_compare(arguments)
@@ -434,11 +443,15 @@ def selftest(arguments):
         failures, notes = [str(error)], []
     status = verdict(failures, notes)
 
-    # Failures through the shifted pins only
+    # Failures through the shifted pins, and no others beyond the baseline's
     shifted = [failure for failure in failures if "beyond" in failure and any(
         name_matches(pin.split("/", 1)[-1], case["pins"])
         for pin in re.findall(r"u_tile_\w+/[^ ,)>]+", failure))]
-    others = [failure for failure in failures if failure not in shifted]
+    unranked = lambda text: re.sub(r"\b(setup|hold) \d+:", r"\1:", text)  # noqa: E731
+    known = {unranked(failure) for failure in baseline}
+    others = [failure for failure in failures if failure not in shifted and unranked(failure) not in known]
+    if baseline:
+        print(f"=== selftest: {len(baseline)} failures of the unshifted view, not counted")
     if status and shifted and not others:
         print(f"SELFTEST PASS: the shifted view fails on {len(shifted)} paths through "
               f"{case['pins']} and on nothing else")

@@ -109,4 +109,6 @@ results and path reports to `boundary/sessions/MODE_CORNER/view` and `flat`.
 The self-test copies the tile view with the arcs named in
 `tests/cases/flat_timing/view_shift.txt` moved by 10 ps (the setup checks of
 the scan inputs), runs that case's mode and corner on the copy, and passes
-only if the run fails on paths through those pins and on nothing else.
+only if the run fails on paths through those pins and on no path that the
+unshifted view passes (run 47's own miss at E3's `config_data[23]` stays
+out of the count).
