@@ -202,6 +202,7 @@ own-selftests:
 	python3 scripts/reset_x/reset_x.py --selftest --stage $(SIM_STAGE)
 	python3 scripts/power_cycle/power_cycle.py --selftest --stage $(SIM_STAGE)
 	python3 scripts/flat_timing/flat_timing.py --selftest
+	python3 scripts/flat_timing/boundary_compare.py --selftest
 	python3 scripts/ir_maps/ir_maps.py --selftest
 	python3 scripts/figures/figures.py --selftest
 
