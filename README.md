@@ -42,8 +42,8 @@ scripts/records/signoff_csv.py. Release 1.1 (commit c0b805c,
 runs/release_1_1.rst) and release 1.0 (commit bd1022a,
 runs/release_1_0.rst) keep their records. The commits after 15b3296
 change the records, the documents and the boundary comparison's self-test
-(with its line in `make own-selftests`),
-and no input of the flow or of sign-off.
+(with its line in `make own-selftests`), and no input of the flow or of
+sign-off.
 
 The tile's layout is unchanged since run 22, and its figures are the same in
 every build. Builds of the same commit on this machine repeat exactly, stage
