@@ -152,7 +152,8 @@ cluster views are typical-only, so every figure through them is an
 estimate.
 
 CI (`.ci/run` with an empty HOME, 4 cores) passed 11 of 11 steps at commit
-15b3296, the last code commit of release 1.2.
+15b3296, the last code commit of release 1.2 (10 min 42 s), and at d772587,
+its record (10 min 42 s).
 
 ## Using it
 
