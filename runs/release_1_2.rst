@@ -172,9 +172,11 @@ raw difference, extra uncertainty, judged difference, ps).
 
 No layout change was made for them: sign-off and flat timing pass, and the
 only optimistic difference that matters for timing (E3's hold) is covered by
-the extra uncertainty but for 0.47 ps, against +5.14 ps of flat slack. A grid
-that reaches slower edges at small pins would remove the first group; it
-changes the views and so the quadrant, and was not run.
+the extra uncertainty but for 0.47 ps, against +5.14 ps of flat slack. For
+the first group, the remedy to try is a grid that reaches slower edges at
+small pins; it changes the views and so the quadrant, and it was not tried.
+The second group follows from where the east tiles' clock leaves must
+stand.
 
 ``boundary_compare.py --selftest`` moves the setup checks of the tile's
 ``scan_in`` pins by 10 ps in the slow view (tests/cases/flat_timing/
