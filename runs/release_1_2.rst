@@ -81,11 +81,12 @@ From the hand-off steps::
 The quadrant's stages
 ---------------------
 
-The ECO stage began at -23.6 ps of setup and -47.2 ps of hold on the routed
-database and ended at +5.0 and +4.0 ps. The detour stage moved no buffer.
-The trim found no endpoint under 5 ps of setup at SS and chose clock pads
-that brought the port skew from 57.3 to 28.6 ps, so no buffer was swapped
-for setup. The tile's slow view now gives 195.8 and 254.4 ps as the
+The ECO stage read -23.6 ps of setup and -47.2 ps of hold after its useful
+skew, and +5.0 and +4.0 ps after its repairs (changed nets estimated), with
+594 nets routed again. The detour stage moved no buffer. The trim swapped
+370 clock pads to LVT, which brought clk_core's port skew at SS from 57.3
+to 20.0 ps, and found no endpoint under 5 ps of setup at SS, so no path
+buffer was swapped. The tile's slow view now gives 195.8 and 254.4 ps as the
 earliest and latest rising clock arrival at its registers behind its pin,
 driven by the quadrant's clock leaf (release 1.1: 192.0 and 249.7 ps behind
 an ideal edge), and the quadrant's clock balance aims at their mean.
