@@ -1013,10 +1013,11 @@ for 0.47 ps.
 The views are characterized from the routed netlist and its SPEF by
 scripts/views/timing_views.py, with the level's functional constraints, one
 session for each corner, clock pin driver and output load. Every input is
-driven in turn by seven cells from BUFx16f to INVxp33, so that its arcs
-follow the slew at the pin. The clock pin is driven by seven cells from
-BUFx24 to HB1xp67, among them the quadrant's clock leaf (BUFx4f, LVT), and
-outputs are loaded with 1 to 64 fF. At each point a setup or hold
+driven in turn by seven cells from BUFx16f to INVxp33, and by INVxp33 with
+1.5, 3.5 and 6 fF added at the port, so that its arcs follow the slew at the
+pin up to the 320 ps that the quadrant's constraints allow. The clock pin
+is driven by seven cells from BUFx24 to HB1xp67, among them the quadrant's
+clock leaf (BUFx4f, LVT), and outputs are loaded with 1 to 64 fF. At each point a setup or hold
 constraint is the worst slack through the input with a port delay of 0,
 less the clock's uncertainty and the driver delays that the level above
 counts itself. Clock-to-output delays carry the level's latest and earliest
@@ -1030,11 +1031,13 @@ the exceptions of doc/integration.rst, section 11.4.
 the hand-off's own driver and loads (BUFx2 and 3 to 5 fF), the quadrant's
 clock leaf with BUFx4f data drivers and 6 fF, and a weak point (HB1xp67
 data drivers, a BUFx4f clock driver and 24 fF). The last two lie off the
-grid. The drivers of the grid give the tile's data pins edges of 4 to about
-120 ps, and the views' tables extrapolate beyond. The quadrant's config bus
-gives slower edges at some tiles (240 ps at E3's ``config_data[23]``, up
-to 286 ps at W1's), where the view reads up to 12.7 ps pessimistic against
-flat timing (run 47, runs/release_1_2.rst).
+grid. The grid gives a small data pin of the tile edges of 8 to about
+340 ps at SS. The loaded points were added after run 47, whose tables ended
+near 120 ps: the quadrant's config bus gives slower edges at some tiles
+(240 ps at E3's ``config_data[23]``), and there the view read 12.7 ps
+pessimistic against flat timing. Timed on run 47's databases, the views
+with the loaded points read that path 4.7 ps pessimistic (run 48,
+runs/boundary_compare_run48_views.txt).
 
 The quadrant's timing through the tiles' pins by the views is compared with
 flat timing of the routed pair by ``make boundary-compare``, on the ten

@@ -7,7 +7,9 @@
 # in sign-off that the view still times, against clk_core), VIEW_DATA_DRIVERS
 # and VIEW_CLOCK_DRIVERS (lists of a library cell and its input transition),
 # VIEW_LOAD (fF) and its VIEW_LOAD_INDEX, VIEW_INPUTS (1 where the session
-# also times the inputs) and VIEW_OUT.
+# also times the inputs), VIEW_OUTPUTS (0 where it times the inputs alone),
+# VIEW_INPUT_LOAD (fF added at every data input), VIEW_POINT_BASE (number of
+# the first data driver's point) and VIEW_OUT.
 #
 # The level is timed with every port delay at 0 against its clock, at each
 # point of a grid of input drivers and clock pin drivers, at one output load.
@@ -33,6 +35,9 @@ read_spef $::env(VIEW_SPEF)
 # driver changes (both seen here). Each load and clock driver therefore has
 # a session of its own, and the load is set ahead of any query.
 set_load $::env(VIEW_LOAD) [all_outputs]
+if {$::env(VIEW_INPUT_LOAD) > 0} {
+  set_load -pin_load $::env(VIEW_INPUT_LOAD) [lsearch -all -inline -not -exact [all_inputs] [get_ports clk_core]]
+}
 
 # ---------------------------------------------------------------------------
 # Constraints without port delays, drivers or loads
@@ -302,6 +307,10 @@ foreach port $data_inputs {
 set data_inputs $read_inputs
 set arrivals {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall}
 
+set outputs $::env(VIEW_OUTPUTS)
+if {!$outputs} {
+  set data_outputs {}
+}
 set clock_index $::env(VIEW_CLOCK_INDEX)
 foreach clock_driver $::env(VIEW_CLOCK_DRIVERS) {
   drive $clock_port $clock_driver
@@ -309,7 +318,9 @@ foreach clock_driver $::env(VIEW_CLOCK_DRIVERS) {
   foreach property $arrivals {
     lappend values [port_arrival $clock_loads $property]
   }
-  puts $out [join [list clock_pin $clock_index {*}$values] "\t"]
+  if {$outputs} {
+    puts $out [join [list clock_pin $clock_index {*}$values] "\t"]
+  }
 
   foreach port $data_outputs {
     set values {}
@@ -320,7 +331,7 @@ foreach clock_driver $::env(VIEW_CLOCK_DRIVERS) {
     puts $out [join [list out [get_full_name $port] $clock_index $::env(VIEW_LOAD_INDEX) {*}$values] "\t"]
   }
 
-  set point 0
+  set point $::env(VIEW_POINT_BASE)
   foreach data_driver $data_drivers {
     drive $data_inputs $data_driver
     foreach port $data_inputs {
@@ -353,7 +364,9 @@ foreach clock_driver $::env(VIEW_CLOCK_DRIVERS) {
     }
     lappend tree [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
   }
-  puts $out [join [list tree $clock_index {*}$tree] "\t"]
+  if {$outputs} {
+    puts $out [join [list tree $clock_index {*}$tree] "\t"]
+  }
   incr clock_index
 }
 close $out

@@ -31,6 +31,13 @@ CLOCK_DRIVERS = [("BUFx24_ASAP7_75t_R", 0), ("BUFx12f_ASAP7_75t_R", 0), ("BUFx6f
                  ("HB1xp67_ASAP7_75t_R", 0)]
 LOADS = [1, 2, 4, 8, 16, 32, 64]
 
+# Slow edges: the weakest data driver with a load added at the port (fF).
+# The level above can bring a pin an edge of up to 320 ps through a long
+# wire, well beyond what any driver gives a small pin on its own.
+SLOW_EDGES = [("INVxp33_ASAP7_75t_R", 320, 1.5), ("INVxp33_ASAP7_75t_R", 320, 3.5),
+              ("INVxp33_ASAP7_75t_R", 320, 6.0)]
+DATA_POINTS = [(cell, slew, 0.0) for cell, slew in DATA_DRIVERS] + SLOW_EDGES
+
 # Slews closer than this (ps) are one point of a table's index.
 SLEW_STEP = 0.5
 
@@ -177,6 +184,9 @@ def characterize(level, corner, arguments, work, sessions):
         "VIEW_SDC": arguments.sdc,
         "VIEW_FREE": " ".join(FREE_INPUTS),
         "VIEW_DATA_DRIVERS": " ".join(f"{{{cell} {slew}}}" for cell, slew in DATA_DRIVERS),
+        "VIEW_INPUT_LOAD": 0,
+        "VIEW_POINT_BASE": 0,
+        "VIEW_OUTPUTS": 1,
     }
     running = []
     for clock_index, (cell, slew) in enumerate(CLOCK_DRIVERS):
@@ -185,6 +195,16 @@ def characterize(level, corner, arguments, work, sessions):
             env = dict(base, VIEW_CLOCK_DRIVERS=f"{{{cell} {slew}}}", VIEW_CLOCK_INDEX=clock_index,
                        VIEW_LOAD=load, VIEW_LOAD_INDEX=index, VIEW_INPUTS=int(index == 0),
                        VIEW_OUT=f"{stem}.tsv")
+            running.append(sessions.submit(session, env, stem, arguments.timeout))
+    # The added input load changes the ports' nets, so each slow edge
+    # takes sessions of its own, which time the inputs alone.
+    for clock_index, (cell, slew) in enumerate(CLOCK_DRIVERS):
+        for index, (data_cell, data_slew, extra) in enumerate(SLOW_EDGES):
+            stem = work / f"{level}_{corner}_clock{clock_index}_edge{index}"
+            env = dict(base, VIEW_CLOCK_DRIVERS=f"{{{cell} {slew}}}", VIEW_CLOCK_INDEX=clock_index,
+                       VIEW_LOAD=LOADS[0], VIEW_LOAD_INDEX=0, VIEW_INPUTS=1, VIEW_OUTPUTS=0,
+                       VIEW_DATA_DRIVERS=f"{{{data_cell} {data_slew}}}", VIEW_INPUT_LOAD=extra,
+                       VIEW_POINT_BASE=len(DATA_DRIVERS) + index, VIEW_OUT=f"{stem}.tsv")
             running.append(sessions.submit(session, env, stem, arguments.timeout))
     merged = None
     total = 0.0
@@ -196,9 +216,15 @@ def characterize(level, corner, arguments, work, sessions):
         else:
             for key in ["in", "out", "clock_pin", "tree"]:
                 merged[key].update(data[key])
-    merged["grid"] += [len(CLOCK_DRIVERS), list(LOADS)]
+    merged["grid"] = [len(DATA_POINTS), len(CLOCK_DRIVERS), list(LOADS)]
     if len(merged["clock_pin"]) != len(CLOCK_DRIVERS) or len(merged["tree"]) != len(CLOCK_DRIVERS):
         raise ScriptError(f"{level} {corner}: clock pin figures missing")
+    for port, (direction, _) in merged["ports"].items():
+        if direction == "input":
+            for clock_index in range(len(CLOCK_DRIVERS)):
+                for point in range(len(DATA_POINTS)):
+                    if (port, clock_index, point) not in merged["in"]:
+                        raise ScriptError(f"{level} {corner}: {port} not measured at data point {point}")
     for port, (direction, _) in merged["ports"].items():
         if direction == "output":
             for clock_index in range(merged["grid"][1]):
@@ -548,8 +574,8 @@ def write_view(level, corner, arguments, work, abstract_figures, sessions):
     tables = driver_tables(corner, sorted({cell for cell, _ in DATA_DRIVERS + CLOCK_DRIVERS}))
     data["clock_model"] = [driven(tables, driver, data["caps"]["clk_core"], data["derate"])
                            for driver in CLOCK_DRIVERS]
-    data["data_model"] = {port: [driven(tables, driver, data["caps"][port], data["derate"])
-                                 for driver in DATA_DRIVERS]
+    data["data_model"] = {port: [driven(tables, (cell, slew), data["caps"][port] + extra, data["derate"])
+                                 for cell, slew, extra in DATA_POINTS]
                           for port, (direction, _) in data["ports"].items() if direction == "input"}
     ports = port_list(arguments.netlist, level)
     unknown = sorted(set(data["ports"]) - set(ports))
