@@ -1003,12 +1003,7 @@ remains between view and netlist comes from two simplifications. The arcs are
 tables over a grid of drivers and loads (below), and between grid points
 they are interpolated. At the pin, the view is a lumped capacitance, while in
 the netlist the driver sees the pin's net with its resistance. At the points
-of the check both lie within 1.3 ps (run 47). In the quadrant a tile's pin
-can sit at the end of a long wire, and there the second grows: the east
-tiles' clock leaves stand outside the east region and reach their pins
-through 15 to 25 ps of wire at FF, and paths into E3 read up to 5.5 ps
-optimistic by view, which the extra uncertainty of section 9.3 covers but
-for 0.47 ps.
+of the check both lie within 1.3 ps (run 47).
 
 The views are characterized from the routed netlist and its SPEF by
 scripts/views/timing_views.py, with the level's functional constraints, one
@@ -1017,7 +1012,8 @@ driven in turn by seven cells from BUFx16f to INVxp33, and by INVxp33 with
 1.5, 3.5 and 6 fF added at the port, so that its arcs follow the slew at the
 pin up to the 320 ps that the quadrant's constraints allow. The clock pin
 is driven by seven cells from BUFx24 to HB1xp67, among them the quadrant's
-clock leaf (BUFx4f, LVT), and outputs are loaded with 1 to 64 fF. At each point a setup or hold
+clock leaf (BUFx4f, LVT), and by BUFx2 with 5, 10 and 20 fF added at the
+pin, and outputs are loaded with 1 to 64 fF. At each point a setup or hold
 constraint is the worst slack through the input with a port delay of 0,
 less the clock's uncertainty and the driver delays that the level above
 counts itself. Clock-to-output delays carry the level's latest and earliest
@@ -1036,8 +1032,17 @@ grid. The grid gives a small data pin of the tile edges of 8 to about
 near 120 ps: the quadrant's config bus gives slower edges at some tiles
 (240 ps at E3's ``config_data[23]``), and there the view read 12.7 ps
 pessimistic against flat timing. Timed on run 47's databases, the views
-with the loaded points read that path 4.7 ps pessimistic (run 48,
-runs/boundary_compare_run48_views.txt).
+with the loaded data points read that path 4.7 ps pessimistic (run 48,
+runs/boundary_compare_run48_slow_edges.txt).
+
+The loaded clock points were added for the same reason. The east tiles'
+clock leaves stand outside the east region, and 41 um of the quadrant's
+wire gives the east tiles' clock pins edges of 55 to 79 ps at FF (west
+tiles 23 ps). In run 47's views these fell between the BUFx2 and HB1xp67
+points (44 and 125 ps at FF), and the interpolated clock latency read paths
+into E3 up to 5.5 ps optimistic. With the loaded points every one of the 120
+boundary checks on run 47's databases is within 5 ps, the worst 4.7 ps
+pessimistic (run 48, runs/boundary_compare_run48_views.txt).
 
 The quadrant's timing through the tiles' pins by the views is compared with
 flat timing of the routed pair by ``make boundary-compare``, on the ten

@@ -8,7 +8,8 @@
 # and VIEW_CLOCK_DRIVERS (lists of a library cell and its input transition),
 # VIEW_LOAD (fF) and its VIEW_LOAD_INDEX, VIEW_INPUTS (1 where the session
 # also times the inputs), VIEW_OUTPUTS (0 where it times the inputs alone),
-# VIEW_INPUT_LOAD (fF added at every data input), VIEW_POINT_BASE (number of
+# VIEW_INPUT_LOAD (fF added at every data input), VIEW_CLOCK_LOAD (fF added
+# at the clock pin), VIEW_POINT_BASE (number of
 # the first data driver's point) and VIEW_OUT.
 #
 # The level is timed with every port delay at 0 against its clock, at each
@@ -35,6 +36,9 @@ read_spef $::env(VIEW_SPEF)
 # driver changes (both seen here). Each load and clock driver therefore has
 # a session of its own, and the load is set ahead of any query.
 set_load $::env(VIEW_LOAD) [all_outputs]
+if {$::env(VIEW_CLOCK_LOAD) > 0} {
+  set_load -pin_load $::env(VIEW_CLOCK_LOAD) [get_ports clk_core]
+}
 if {$::env(VIEW_INPUT_LOAD) > 0} {
   set_load -pin_load $::env(VIEW_INPUT_LOAD) [lsearch -all -inline -not -exact [all_inputs] [get_ports clk_core]]
 }

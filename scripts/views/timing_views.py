@@ -25,10 +25,16 @@ DATA_DRIVERS = [("BUFx16f_ASAP7_75t_R", 0), ("BUFx6f_ASAP7_75t_R", 0), ("BUFx3_A
                 ("BUFx2_ASAP7_75t_R", 0), ("INVxp67_ASAP7_75t_R", 0), ("INVxp33_ASAP7_75t_R", 0),
                 ("INVxp33_ASAP7_75t_R", 400)]
 # BUFx4f_ASAP7_75t_L is the leaf that the quadrant's clock plan puts at each
-# tile's clock pin.
-CLOCK_DRIVERS = [("BUFx24_ASAP7_75t_R", 0), ("BUFx12f_ASAP7_75t_R", 0), ("BUFx6f_ASAP7_75t_R", 0),
-                 ("BUFx4f_ASAP7_75t_L", 0), ("BUFx3_ASAP7_75t_R", 0), ("BUFx2_ASAP7_75t_R", 0),
-                 ("HB1xp67_ASAP7_75t_R", 0)]
+# tile's clock pin. The last three points load BUFx2 with 5, 10 and 20 fF
+# at the pin (third figure): the east tiles' pins sit behind 41 um of the
+# quadrant's wire, whose edges fell in the gap between BUFx2 and HB1xp67.
+CLOCK_DRIVERS = [("BUFx24_ASAP7_75t_R", 0, 0.0), ("BUFx12f_ASAP7_75t_R", 0, 0.0),
+                 ("BUFx6f_ASAP7_75t_R", 0, 0.0), ("BUFx4f_ASAP7_75t_L", 0, 0.0),
+                 ("BUFx3_ASAP7_75t_R", 0, 0.0), ("BUFx2_ASAP7_75t_R", 0, 0.0),
+                 ("HB1xp67_ASAP7_75t_R", 0, 0.0), ("BUFx2_ASAP7_75t_R", 0, 5.0),
+                 ("BUFx2_ASAP7_75t_R", 0, 10.0), ("BUFx2_ASAP7_75t_R", 0, 20.0)]
+# The clock tree path arcs are those behind the leaf.
+LEAF_POINT = CLOCK_DRIVERS.index(("BUFx4f_ASAP7_75t_L", 0, 0.0))
 LOADS = [1, 2, 4, 8, 16, 32, 64]
 
 # Slow edges: the weakest data driver with a load added at the port (fF).
@@ -189,19 +195,21 @@ def characterize(level, corner, arguments, work, sessions):
         "VIEW_OUTPUTS": 1,
     }
     running = []
-    for clock_index, (cell, slew) in enumerate(CLOCK_DRIVERS):
+    for clock_index, (cell, slew, clock_load) in enumerate(CLOCK_DRIVERS):
         for index, load in enumerate(LOADS):
             stem = work / f"{level}_{corner}_clock{clock_index}_load{index}"
-            env = dict(base, VIEW_CLOCK_DRIVERS=f"{{{cell} {slew}}}", VIEW_CLOCK_INDEX=clock_index,
+            env = dict(base, VIEW_CLOCK_DRIVERS=f"{{{cell} {slew}}}", VIEW_CLOCK_LOAD=clock_load,
+                       VIEW_CLOCK_INDEX=clock_index,
                        VIEW_LOAD=load, VIEW_LOAD_INDEX=index, VIEW_INPUTS=int(index == 0),
                        VIEW_OUT=f"{stem}.tsv")
             running.append(sessions.submit(session, env, stem, arguments.timeout))
     # The added input load changes the ports' nets, so each slow edge
     # takes sessions of its own, which time the inputs alone.
-    for clock_index, (cell, slew) in enumerate(CLOCK_DRIVERS):
+    for clock_index, (cell, slew, clock_load) in enumerate(CLOCK_DRIVERS):
         for index, (data_cell, data_slew, extra) in enumerate(SLOW_EDGES):
             stem = work / f"{level}_{corner}_clock{clock_index}_edge{index}"
-            env = dict(base, VIEW_CLOCK_DRIVERS=f"{{{cell} {slew}}}", VIEW_CLOCK_INDEX=clock_index,
+            env = dict(base, VIEW_CLOCK_DRIVERS=f"{{{cell} {slew}}}", VIEW_CLOCK_LOAD=clock_load,
+                       VIEW_CLOCK_INDEX=clock_index,
                        VIEW_LOAD=LOADS[0], VIEW_LOAD_INDEX=0, VIEW_INPUTS=1, VIEW_OUTPUTS=0,
                        VIEW_DATA_DRIVERS=f"{{{data_cell} {data_slew}}}", VIEW_INPUT_LOAD=extra,
                        VIEW_POINT_BASE=len(DATA_DRIVERS) + index, VIEW_OUT=f"{stem}.tsv")
@@ -447,9 +455,8 @@ def pin_text(data, port, indent):
 def clock_pin_text(data, indent):
     pad = " " * indent
     early, late = data["derate"]
-    middle = data["grid"][1] // 2
-    tree = data["tree"][middle]
-    clock_model = data["clock_model"][middle]
+    tree = data["tree"][LEAF_POINT]
+    clock_model = data["clock_model"][LEAF_POINT]
     text = (f'{pad}pin ("clk_core") {{\n{pad}  direction : input;\n{pad}  clock : true;\n'
             f"{pad}  capacitance : {data['caps']['clk_core']:.4f};\n")
     # The falling edge of clk_core comes half a period after the rising one.
@@ -571,9 +578,10 @@ def abstract(level, arguments, work):
 def write_view(level, corner, arguments, work, abstract_figures, sessions):
     data = characterize(level, corner, arguments, work, sessions)
     data["area"], data["supplies"] = abstract_figures
-    tables = driver_tables(corner, sorted({cell for cell, _ in DATA_DRIVERS + CLOCK_DRIVERS}))
-    data["clock_model"] = [driven(tables, driver, data["caps"]["clk_core"], data["derate"])
-                           for driver in CLOCK_DRIVERS]
+    tables = driver_tables(corner, sorted({cell for cell, _ in DATA_DRIVERS}
+                                          | {cell for cell, _, _ in CLOCK_DRIVERS}))
+    data["clock_model"] = [driven(tables, (cell, slew), data["caps"]["clk_core"] + extra, data["derate"])
+                           for cell, slew, extra in CLOCK_DRIVERS]
     data["data_model"] = {port: [driven(tables, (cell, slew), data["caps"][port] + extra, data["derate"])
                                  for cell, slew, extra in DATA_POINTS]
                           for port, (direction, _) in data["ports"].items() if direction == "input"}
