@@ -179,6 +179,13 @@ small pins; it changes the views and so the quadrant, and it was not tried.
 The second group follows from where the east tiles' clock leaves must
 stand.
 
+Run 48 (runs/release_1_3.rst) later found that the second group's cause was
+not the lumped pin itself. The 41 um of wire give the east tiles' clock pins
+edges of 55 to 79 ps at FF, which fell between two points of the views'
+clock pin grid (44 and 125 ps), so the clock latency inside the tile was
+interpolated over a curve. Views with three more clock pin points time all
+120 checks on run 47's databases within 5 ps.
+
 ``boundary_compare.py --selftest`` moves the setup checks of the tile's
 ``scan_in`` pins by 10 ps in the slow view (tests/cases/flat_timing/
 view_shift.txt). On run 47 it first failed, because E3's ``config_data[23]``
