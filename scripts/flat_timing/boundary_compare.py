@@ -4,6 +4,7 @@
 # ===========================================================================
 
 import argparse
+import copy
 import re
 import shutil
 import sys
@@ -19,7 +20,7 @@ from levels import ScriptError  # noqa: E402
 import flat_timing  # noqa: E402
 
 SESSION = HERE / "boundary_session.tcl"
-SHIFT_CASE = flat_timing.SELFTEST_DIR / "view_shift.txt"
+SHIFT_CASES = sorted(flat_timing.SELFTEST_DIR.glob("view_shift*.txt"))
 CHECKS = ["setup", "hold"]
 
 # Largest difference between the view's and the flat slack of a path, in
@@ -412,9 +413,30 @@ def shifted_block(block, shift):
 
 
 def selftest(arguments):
+    """Every case must pass on its own; the verdict lists each."""
+    if not SHIFT_CASES:
+        print("SELFTEST FAIL: no view_shift case in tests/cases/flat_timing")
+        return 1
+    results = []
+    for path in SHIFT_CASES:
+        print(f"=== selftest case {path.name}")
+        try:
+            results.append((path.name, selftest_case(path, copy.copy(arguments))))
+        except ScriptError as error:
+            print(f"SELFTEST FAIL: {path.name}: {error}")
+            results.append((path.name, 1))
+    failed = [name for name, status in results if status]
+    if failed:
+        print(f"SELFTEST FAIL: {len(failed)} of {len(results)} cases failed ({', '.join(failed)})")
+        return 1
+    print(f"SELFTEST PASS: {len(results)} of {len(results)} cases")
+    return 0
+
+
+def selftest_case(path, arguments):
     """A tile view with arcs shifted beyond the tolerance must fail the check."""
-    case = read_shift_case(SHIFT_CASE)
-    work = Path(arguments.work) / "selftest"
+    case = read_shift_case(path)
+    work = Path(arguments.work) / "selftest" / path.stem
     shutil.rmtree(work, ignore_errors=True)
     views = work / "views"
     views.mkdir(parents=True)
@@ -431,7 +453,7 @@ def selftest(arguments):
     try:
         baseline, _ = boundary_compare(arguments)
     except ScriptError as error:
-        print(f"SELFTEST FAIL: the unshifted view did not run: {error}")
+        print(f"case FAIL: the unshifted view did not run: {error}")
         return 1
 
     # Run on the shifted view
@@ -453,10 +475,10 @@ def selftest(arguments):
     if baseline:
         print(f"=== selftest: {len(baseline)} failures of the unshifted view, not counted")
     if status and shifted and not others:
-        print(f"SELFTEST PASS: the shifted view fails on {len(shifted)} paths through "
+        print(f"case PASS: the shifted view fails on {len(shifted)} paths through "
               f"{case['pins']} and on nothing else")
         return 0
-    print(f"SELFTEST FAIL: {len(shifted)} failures through the shifted pins, {len(others)} others")
+    print(f"case FAIL: {len(shifted)} failures through the shifted pins, {len(others)} others")
     return 1
 
 

@@ -106,9 +106,12 @@ outside the tiles, on a black box, a net without parasitics, a missing file,
 a tool error or an unparsed line. The tables go to
 `boundary/boundary_compare.txt` in the work folder, and each session's log,
 results and path reports to `boundary/sessions/MODE_CORNER/view` and `flat`.
-The self-test copies the tile view with the arcs named in
-`tests/cases/flat_timing/view_shift.txt` moved by 10 ps (the setup checks of
-the scan inputs), runs that case's mode and corner on the copy, and passes
-only if the run fails on paths through those pins and on no path that the
-unshifted view passes (run 47's own miss at E3's `config_data[23]` stays
-out of the count).
+The self-test runs every case `tests/cases/flat_timing/view_shift*.txt`
+and passes only if each passes. A case copies the tile view with the arcs
+that it names moved by its shift, runs its mode and corner on the copy, and
+passes only if the run fails on paths through those pins and on no path
+that the unshifted view passes. `view_shift.txt` moves the setup checks of
+the scan inputs and `view_shift_config.txt` those of the config address
+inputs, each by 10 ps. A case whose pins lie outside the ten worst paths
+of its mode and corner fails, since the check then compares no shifted
+path (run 48: `view_shift.txt`, listed in signoff/pending).
