@@ -403,40 +403,43 @@ others.
 
 The Liberty views of both levels are characterized from their routed
 netlists and SPEF (specification, section 9.5) and agree with them within
-5 ps at every port group, corner and check point: on release 1.2's build
-(run 47) within -1.15 and +1.30 ps, view less netlist.
-runs/views_check_run47.txt holds every line. The die can therefore time the
+5 ps at every port group, corner and check point: on release 1.3's build
+(run 48) within -1.15 and +1.30 ps, view less netlist.
+runs/views_check_run48.txt holds every line. The die can therefore time the
 quadrant by its view, with the AXI exceptions of section 11.4, and need not
 read the quadrant's netlists and SPEF for the ports' timing.
 
 The views follow the slew at each input and at the clock pin, and the load
 at each output, over the grid of the specification. They carry the level's
 on-chip variation in their checks and give each output its latest and its
-earliest path as two arcs, which the die derates by its own 5%. Three
-limits remain. A pin driven through a long wire reads up to 5.5 ps off
-inside the quadrant, where the east tiles' clock pins sit 15 to 25 ps of
-wire from their leaves at FF; the die should give the quadrant's clock pin
-its own 5 ps of extra uncertainty, as the quadrant gives its tiles. Edges slower than the
-grid's (about 120 ps at the smallest pins) are extrapolated and read
-pessimistic. The asynchronous ports, ``scan_en`` in shift and the four
-unread address bits have no arcs to check against (section 11.5).
+earliest path as two arcs, which the die derates by its own 5%. Their
+grid reaches data edges of about 340 ps at the smallest pins and clock pin
+edges of 104 ps at FF (239 ps at SS), which covers a clock pin fed through
+the 41 um of wire that the quadrant's east tiles see. Within the quadrant,
+timing through the tiles' pins by their views agrees with flat timing of
+the routed pair within 5 ps on every one of the 120 paths compared
+(run 48). The die should still give the quadrant's clock pin 5 ps of extra
+uncertainty for setup and hold, as the quadrant gives its tiles, to cover
+the views' tolerance. The asynchronous ports, ``scan_en`` in shift and the
+four unread address bits have no arcs to check against (section 11.5).
 
 12. Open items
 ==============
 
-Release 1.2 is declared at commit 15b3296 (runs/release_1_2.rst). The views
-of both levels agree with their netlists (section 11.6), the quadrant is
-rebuilt on the tile's new views, and its build (run 47) gives SIGNOFF PASS
-at both levels in all three modes; flat timing and the project's other
-scripts pass, ``signoff run --release`` passes at both levels, and ``make
-handoff`` passes with both its checks. Releases 1.1 (commit c0b805c) and 1.0
-(commit bd1022a) are recorded in runs/release_1_1.rst and
-runs/release_1_0.rst. signoff/pending holds one row of the project's own:
-through the tiles' pins the quadrant's timing by the views and flat timing
-differ beyond 5 ps in 17 of 120 path checks (section 11.6). Margins an
-integrator should know: quadrant setup +8.1 ps at the slow corner and hold
-+1.9 ps at the fast corner (an AXI write address input); flat timing +8 ps
-and +2 ps. Figures through the image RAM and the clusters rest on their
+Release 1.3 is declared at commit 407f83b (runs/release_1_3.rst). The
+tile's views now cover the edges that the quadrant gives the tiles' pins
+(section 11.6), the quadrant is rebuilt on them, and its build (run 48)
+gives SIGNOFF PASS at both levels in all three modes; flat timing and the
+project's other scripts pass, ``signoff run --release`` passes at both
+levels, ``make handoff`` passes with both its checks, and ``make
+boundary-compare`` passes. Releases 1.2 (commit 15b3296), 1.1 (commit
+c0b805c) and 1.0 (commit bd1022a) are recorded in runs/release_1_2.rst,
+runs/release_1_1.rst and runs/release_1_0.rst. signoff/pending holds one
+row of the project's own: one of the two cases of the boundary
+comparison's self-test no longer reaches the paths that the check compares.
+Margins an integrator should know: quadrant setup +9.0 ps at the slow
+corner and hold +1.7 ps at the fast corner (an AXI write address input);
+flat timing +9 ps and +2 ps. Figures through the image RAM and the clusters rest on their
 typical-only views and are estimates. The quadrant's routed database passes
 through an ECO stage (useful skew at register groups, slew, setup and hold
 repair), a detour stage and a trim (clock pads and path buffers to LVT)

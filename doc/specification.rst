@@ -991,10 +991,10 @@ above times it by that view alone. A view agrees with its netlist when, at
 every port, its setup and hold requirement (inputs) or its clock-to-output
 delay (outputs) is within 5 ps of the same figure timed on the netlist and
 SPEF with the level's SDC of the mode. The tolerance follows from the
-margins at the quadrant. Its sign-off ends with 8.1 ps of setup and 1.9 ps of
-hold slack (run 47), and a view error passes one for one into the slack of the level
-above, so an error beyond 5 ps can hide a violation that only flat timing
-shows. The figure is compared as the difference of the worst slack at the
+margins at the quadrant. Its sign-off ends with 9.0 ps of setup and 1.7 ps of
+hold slack (run 48), and a view error passes one for one into the slack of
+the level above, so an error beyond 5 ps can hide a violation that only
+flat timing shows. The figure is compared as the difference of the worst slack at the
 port in two sessions, one on the netlist and one on a wrapper that holds the
 view as its only cell, with every port delay set to 0 (``make views-check``).
 
@@ -1047,7 +1047,9 @@ pessimistic (run 48, runs/boundary_compare_run48_views.txt).
 The quadrant's timing through the tiles' pins by the views is compared with
 flat timing of the routed pair by ``make boundary-compare``, on the ten
 worst setup and hold paths of each mode at SS and FF, with the tiles' extra
-clock pin uncertainty (section 9.3) taken out of the view's slack.
+clock pin uncertainty (section 9.3) taken out of the view's slack. On the
+quadrant rebuilt on these views (run 48) all 120 checks agree within 5 ps,
+from 4.5 ps pessimistic to 3.8 ps optimistic.
 
 10. Verification
 ================

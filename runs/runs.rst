@@ -65,3 +65,4 @@ The runs are listed below.
    "45", "tile", "run 44's commit in a second clean checkout beside it, lowest priority", "global route (detailed route killed by the kernel for memory); equal to run 44 at every stage it holds", "-", "-", "-", "0", "-", "-", "repeatability.rst"
    "46", "quad", "run 44's commit in a checkout at a longer path, on run 44's tile views", "GDS (no sign-off run): equal to run 44 at every stage, 6_final included", "-", "-", "-", "0", "-", "-", "repeatability.rst"
    "47", "both", "tile views characterized from the netlist (scripts/views/timing_views.py) for the quadrant's flow and sign-off; the tiles' extra clock pin uncertainty 5 ps for setup and hold; commit 4ebf407 from a clean checkout (tile), pulled to cf81882 for the views and the quadrant (two earlier starts stopped in the quadrant's synthesis and clock step)", "GDS, sign-off runs and own scripts: tile SIGNOFF PASS (28 groups), quadrant SIGNOFF PASS (30 groups), own scripts pass; release runs of both levels; hand-off, hand-off check and views check pass; boundary comparison: 17 of 120 checks beyond 5 ps (runs/release_1_2.rst)", "+8.1", "0", "+1.93", "0", "0", "1,031", "release_1_2.rst"
+   "48", "both", "tile views with slow-edge data points and loaded clock pin points (commit acc7259); commit 4e70b80 from a clean checkout (tile), pulled to acc7259 for the views and the quadrant", "GDS, sign-off runs and own scripts: tile SIGNOFF PASS (28 groups, equal to run 47), quadrant SIGNOFF PASS (30 groups), own scripts pass; release runs of both levels; hand-off, hand-off check and views check pass; boundary comparison 120 of 120 within 5 ps; boundary self-test fails its scan_in case (runs/release_1_3.rst)", "+9.0", "0", "+1.70", "0", "0", "1,027", "release_1_3.rst"

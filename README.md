@@ -14,7 +14,7 @@ cluster black boxes and five image RAMs. doc/specification.rst is the
 specification, doc/interface.rst fixes every port and register, and
 doc/design_review.rst lists the faults found in the plan and their tests.
 
-![Routed quadrant (run 47 of release 1.2): five macro columns with the tiles' M7 straps and the clusters' M7 pins, the south band with the image RAMs and the top logic, the VDD_SW region (blue) with its blocked channel and row gaps (red)](runs/quad_routed.png)
+![Routed quadrant (run 48 of release 1.3): five macro columns with the tiles' M7 straps and the clusters' M7 pins, the south band with the image RAMs and the top logic, the VDD_SW region (blue) with its blocked channel and row gaps (red)](runs/quad_routed.png)
 
 The routed tile (M3 to M6) is in runs/tile_routed.png; drawn again from run
 44's tile database, it is the same picture, byte for byte, as run 22's. Both
@@ -23,32 +23,31 @@ the databases.
 
 ## Targets and results
 
-Release 1.2 is declared at commit 15b3296 (runs/release_1_2.rst). The
-tile's Liberty views are now characterized from its routed netlist
-(scripts/views/timing_views.py) and agree with it within 1.3 ps at every
-port group, corner and check point, as do the quadrant's, so `make
-views-check` passes and the hand-off's abstracts can be used
-(runs/views_1_2.rst, doc/integration.rst, section 11.6). The quadrant's flow
-and sign-off read the new views, the extra uncertainty on the tiles' clock
-pins falls to the views' 5 ps tolerance, and the quadrant is rebuilt on
-them. `make signoff` from a clean checkout (run 47: commit 4ebf407 for the
-tile, pulled forward to cf81882 for the views and the quadrant) gives
-SIGNOFF PASS at both levels (the tile 28 groups, the quadrant 30, the lock
-included), the project's own scripts pass at 15b3296, `signoff run
---release` passes at both levels, and `make handoff` passes with its two
-checks. Every figure below is run 47's unless its row names another run.
-runs/signoff.csv holds run 47's release sign-off figures, written by
-scripts/records/signoff_csv.py. Release 1.1 (commit c0b805c,
-runs/release_1_1.rst) and release 1.0 (commit bd1022a,
-runs/release_1_0.rst) keep their records. The commits after 15b3296
-change the records, the documents and the boundary comparison's self-test
-(with its line in `make own-selftests`), and no input of the flow or of
+Release 1.3 is declared at commit 407f83b (runs/release_1_3.rst). The
+tile's Liberty views, characterized from its routed netlist
+(scripts/views/timing_views.py), now also cover the slow data edges (up to
+about 340 ps) and the clock pin edges (55 to 79 ps at FF behind the east
+tiles' long clock wires) that the quadrant gives the tiles' pins, and the
+quadrant is rebuilt on them. Through the tiles' pins the quadrant's timing
+by the views and flat timing of the routed pair now agree within 5 ps in
+all 120 path checks of `make boundary-compare` (103 in release 1.2). `make
+signoff` from a clean checkout (run 48: commit 4e70b80 for the tile, pulled
+forward to acc7259 for the views and the quadrant) gives SIGNOFF PASS at
+both levels (the tile 28 groups, the quadrant 30, the lock included), the
+project's own scripts pass, `signoff run --release` passes at both levels,
+and `make handoff` passes with its two checks. Every figure below is run
+48's unless its row names another run. runs/signoff.csv holds run 48's
+release sign-off figures, written by scripts/records/signoff_csv.py.
+Releases 1.2 (commit 15b3296, runs/release_1_2.rst), 1.1 (commit c0b805c,
+runs/release_1_1.rst) and 1.0 (commit bd1022a, runs/release_1_0.rst) keep
+their records. The commits after acc7259 change the records, the documents
+and the boundary comparison's self-test, and no input of the flow or of
 sign-off.
 
 The tile's layout is unchanged since run 22, and its figures are the same in
 every build. Builds of the same commit on this machine repeat exactly, stage
-by stage (runs/repeatability.rst); runs/stage_digests_run47.tsv holds run
-47's stage digests for comparison with a later build. Between machines,
+by stage (runs/repeatability.rst); runs/stage_digests_run48.tsv holds run
+48's stage digests for comparison with a later build. Between machines,
 release 1.1's quadrant differed by up to 0.4 ps of setup and 2 ps of hold.
 
 | Target | Limit | Measured | Run |
@@ -60,14 +59,14 @@ release 1.1's quadrant differed by up to 0.4 ps of setup and 2 ps of hold.
 | Tile routing, DRC, LVS | clean | clean | sign-off |
 | Tile static IR | 0.4% at peak | 0.31% (11.5 mW on the workload) | sign-off |
 | Quadrant outline and macros | at most 293,000 um2, every macro inside the die, channels at most 10 um | 420 x 694.17 um (291,551 um2); channels 3.364 to 3.392 um; macros pass | sign-off and scripts/figures |
-| Quadrant cells | about 191,000 as placed with the clusters as black boxes | 7,970 placed at the top; 8 x 24,636 + 7,970 = 205,058 | scripts/figures |
+| Quadrant cells | about 191,000 as placed with the clusters as black boxes | 7,930 placed at the top; 8 x 24,636 + 7,930 = 205,018 | scripts/figures |
 | Quadrant supply grid | every pin on its net, each net in one piece | pass | sign-off |
 | Quadrant routing / LVS | clean | clean (0 router violations; no short, no open) | sign-off |
 | Quadrant DRC | no class beyond a stock block's | pass | sign-off |
-| Quadrant setup, slow corner | 0.943 ns, no negative slack | +8.1 ps, every mode (release 1.1, run 44: +6.0 ps) | sign-off |
-| Quadrant hold | no negative slack | +1.9 ps (fast), +14.1 ps (typical), +26.4 ps (slow), every mode (run 44: +1.2 ps fast) | sign-off |
-| Quadrant clocks | port registers within 47.15 ps of the mean; clock slew at most 60 ps (typical) | port skew 20.0 ps (slow), 24.3 ps (typical), 29.2 ps (fast) in functional, 65.4 ps in scan_shift (limit 500 ps there); clock slew 40.6 ps; pass | sign-off |
-| Quadrant slew | 320 ps | 285.8 ps at worst, slow corner, pass | sign-off |
+| Quadrant setup, slow corner | 0.943 ns, no negative slack | +9.0 ps, every mode (release 1.2, run 47: +8.1 ps) | sign-off |
+| Quadrant hold | no negative slack | +1.7 ps (fast), +14.4 ps (typical), +21.3 ps (slow), every mode (run 47: +1.9 ps fast) | sign-off |
+| Quadrant clocks | port registers within 47.15 ps of the mean; clock slew at most 60 ps (typical) | port skew 20.3 ps (slow), 25.6 ps (typical), 31.0 ps (fast) in functional, 50.8 ps in scan_shift (limit 500 ps there); clock slew 40.2 ps; pass | sign-off |
+| Quadrant slew | 320 ps | 305.0 ps at worst (the east clock gate's test enable, fast corner), pass | sign-off |
 | Static IR, quadrant | 2.0% at peak per rail | VDD 1.76%, VDD_SW 1.73%, VSS 1.57% | sign-off |
 | Quadrant power | | 472 mW on the workload (typical corner) | sign-off |
 | Gate-level bench | every run passes, netlists of synthesis and routing | pass | sign-off |
@@ -77,10 +76,10 @@ release 1.1's quadrant differed by up to 0.4 ps of setup and 2 ps of hold.
 | Quadrant throughput | 1,024 bits a cycle | 1,024 | quadrant bench, workload |
 | Hop latency | 3 cycles at most | 3 (2 pin to pin through a bypassed port) | both benches, workload |
 | SLVT share per level | at most 25% | 0% at both levels | scripts/figures |
-| Flat timing of the routed pair | no negative slack | setup +8 ps (slow), hold +2 ps (fast), every mode; worst through a tile boundary +49 ps setup, +5 ps hold | scripts/flat_timing |
-| Tile boundaries, views against flat | within 5 ps | 103 of 120 path checks; 17 beyond, up to 12.7 ps pessimistic and 5.5 ps optimistic (0.47 ps with the tiles' extra uncertainty) | scripts/flat_timing/boundary_compare.py, open |
+| Flat timing of the routed pair | no negative slack | setup +9 ps (slow), hold +2 ps (fast), every mode; worst through a tile boundary +19 ps setup, +7 ps hold | scripts/flat_timing |
+| Tile boundaries, views against flat | within 5 ps | 120 of 120 path checks, from 4.5 ps pessimistic to 3.8 ps optimistic (run 47: 103 of 120) | scripts/flat_timing/boundary_compare.py |
 | Timing views against their netlists | within 5 ps at every port group | -1.15 to +1.30 ps, both levels, every corner, three driver points | scripts/handoff/views_check.py |
-| Flat clock balance | skew at all registers | top registers 554 to 827 ps, tiles' registers 680 to 759 ps, at the slow corner (the east gate's enable register padded ahead, and groups clocked later on purpose by the ECO stage) | scripts/figures |
+| Flat clock balance | skew at all registers | top registers 559 to 839 ps, tiles' registers 646 to 782 ps, at the slow corner (the east gate's enable register padded ahead, and groups clocked later on purpose by the ECO stage) | scripts/figures |
 | Scan shift | every chain flushed, east on and off | pass | scripts/scan_shift |
 | Four-state reset | no control output unknown after reset | pass | scripts/reset_x |
 | Four-state power cycle | no VDD flop or top output unknown; workload after reload; the review's restore cases | pass (three scenarios, gate level) | scripts/power_cycle |
@@ -102,13 +101,16 @@ Closed:
 - Quadrant bench: every run passes on the RTL and on both netlists, with
   coverage and mutants passing their bars.
 - Constraints of every mode at both levels; early sign-off of both levels.
-- The tile, signed off in all three modes (runs 34, 42, 43, 44 and 47, with
-  equal figures), with Liberty views characterized from its routed netlist
-  and SPEF, which agree with it within 1.3 ps (runs/views_1_2.rst).
+- The tile, signed off in all three modes (runs 34, 42, 43, 44, 47 and 48,
+  with equal figures), with Liberty views characterized from its routed
+  netlist and SPEF, which agree with it within 1.3 ps at the check points
+  (runs/views_1_2.rst) and with flat timing through the quadrant's tile
+  boundaries within 5 ps (runs/release_1_3.rst).
 - The quadrant, signed off in all three modes on those views: SIGNOFF PASS
-  on run 47, and with `--release` (runs 43 and 44 on release 1.1's views).
+  on run 48, also with `--release` (as were runs 47, 44 and 43 on the
+  views of earlier releases).
 - Flat timing of the routed pair, and the project's scan-shift, four-state
-  reset, power-cycle, IR-map and figure scripts, pass on run 47. Flat timing
+  reset, power-cycle, IR-map and figure scripts, pass on run 48. Flat timing
   now reads the SEQ libraries without the clock gates' test-enable
   condition, as sign-off does; release 1.1's flat figures in shift left the
   registers behind the tiles' table gates untimed.
@@ -124,36 +126,33 @@ Closed:
   registers of a failing clk_core to clk_axi hold crossing to RVT, and
   swaps RVT buffers on paths short of setup at the slow corner to LVT where
   hold stays met.
-- `make handoff` builds the hand-off of both levels with a manifest (run 47:
+- `make handoff` builds the hand-off of both levels with a manifest (run 48:
   PASS, 43 files), with one stand-alone SDC file for each level, mode and
   corner, and times it alone in an empty environment against sign-off's
   constraints, endpoints and slack, and then checks both levels' views
-  against their netlists (both pass on run 47). `make handoff-selftest` and
+  against their netlists (both pass on run 48). `make handoff-selftest` and
   `make views-selftest` show each check failing on a bad input.
-- Releases 1.0, 1.1 and 1.2 (runs/release_1_0.rst, runs/release_1_1.rst,
-  runs/release_1_2.rst).
+- Releases 1.0, 1.1, 1.2 and 1.3 (runs/release_1_0.rst,
+  runs/release_1_1.rst, runs/release_1_2.rst, runs/release_1_3.rst).
+- `make boundary-compare` passes on run 48: through the tiles' pins the
+  quadrant's timing by the views agrees with flat timing within 5 ps in all
+  120 path checks.
 
 Open: signoff/pending holds one row of the project's own,
-`boundary_compare`. Through the tiles' pins, the quadrant's timing by the
-views and flat timing of the routed pair differ by more than 5 ps in 17 of
-120 path checks of run 47 (`make boundary-compare` fails). E3's config
-inputs see edges of up to 240 ps, beyond the 121 ps that the views' grid
-reaches at so small a pin, and the view reads 12.7 ps pessimistic there. The
-east tiles' clock leaves stand outside the east region, 15 to 25 ps of wire
-from their pins at FF, which the view takes as a lumped pin: E3's north
-inputs' hold reads 5.1 to 5.5 ps optimistic by view, 0.47 ps at most once
-the tiles' 5 ps of extra uncertainty is counted, and two other paths at E0
-and E3 differ by 5.1 and 5.2 ps. Sign-off and flat timing both pass.
+`boundary_compare_selftest`. The boundary comparison's self-test has two
+cases. The one that moves the tile view's `scan_in` setup arcs by 10 ps no
+longer reaches the ten worst setup paths of run 48, which all end at E3's
+config inputs, so the check compares no shifted path and the case fails;
+the case on `config_address[*]` is failed by the check on 7 paths, as it
+should be, so `make own-selftests` fails on the first case alone.
 Weaknesses that remain, with their figures: the quadrant's hold margin at
-the fast corner is 1.9 ps (an AXI write address input) and its setup
-margin 8.1 ps; flat timing's are 2 ps and 8 ps, and 5 ps of hold through a
-tile boundary (the east link into E3, 12 ps in release 1.1). The RAM and
-cluster views are typical-only, so every figure through them is an
-estimate.
+the fast corner is 1.7 ps (an AXI write address input) and its setup
+margin 9.0 ps; flat timing's are 2 ps and 9 ps, and 7 ps of hold and 19 ps
+of setup through a tile boundary. The RAM and cluster views are
+typical-only, so every figure through them is an estimate.
 
 CI (`.ci/run` with an empty HOME, 4 cores) passed 11 of 11 steps at commit
-15b3296, the last code commit of release 1.2 (10 min 42 s), and at d772587,
-its record (10 min 42 s).
+acc7259, the last commit of release 1.3 that the flow reads (14 min).
 
 ## Using it
 
