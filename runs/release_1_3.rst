@@ -43,8 +43,10 @@ mode at FF::
 The east tiles' leaves stand outside the east region, 41 um from the pins,
 so their pins see 55 to 79 ps edges, the west tiles' 23 ps. The clock pin
 grid had points at 44 ps (BUFx2) and 125 ps (HB1xp67) at FF and nothing
-between, so the clock latency inside the tile, which bends over that range,
-was interpolated on a straight line. Release 1.2's record put this group
+between, so the clock latency inside the tile was interpolated on a
+straight line between them. With points inside that gap the differences
+shrink to the figures below, so the latency is not linear in the pin's
+edge there. Release 1.2's record put this group
 down to the lumped pin; that was wrong. The generator now adds BUFx2 with
 5, 10 and 20 fF at the clock pin (59, 74 and 104 ps at FF; 133, 168 and
 239 ps at SS). The clock tree path arcs stay on the quadrant's leaf
@@ -55,7 +57,8 @@ FF reads 3.2 to 3.4 ps optimistic by view (5.1 to 5.5 ps before), and 1.6 to
 1.8 ps pessimistic with the tiles' 5 ps of extra uncertainty
 (runs/boundary_compare_run48_views.txt).
 
-The views of the build below are byte for byte those of the probe.
+The slow and fast views of the build below are byte for byte those of the
+probe (the probe wrote no typical view).
 
 Build
 -----
