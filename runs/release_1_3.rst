@@ -83,7 +83,7 @@ checkout, threads as pinned in the Makefile.
   boundary self-test then failed (below); it was changed in 407f83b and run
   again on this build.
 - CI (``.ci/run`` from a fresh clone of acc7259, empty HOME, 4 cores):
-  11 passed, 0 failed, 14 min.
+  11 passed, 0 failed, 14 min; again at 0725334, the record, in 10 min.
 
 No commit after acc7259 changes an input of the flow or of sign-off.
 
