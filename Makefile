@@ -120,7 +120,7 @@ quad-stamps:
 	    constraints/mnr_quad_functional.sdc $(wildcard $(TILE_VIEWS)/*) views/*.lef views/*.lib
 	@$(QUAD_STAMP) 2 flow/mnr_quad/macro_place.tcl flow/mnr_quad/io.tcl flow/mnr_quad/tapcell.tcl \
 	    flow/mnr_quad/pdn.tcl flow/mnr_quad/pdn_join.tcl flow/common/scan_swap.tcl
-	@$(QUAD_STAMP) 3 flow/common/scan_stitch.tcl flow/mnr_quad/scan_chains.tcl flow/mnr_quad/post_global_place.tcl flow/common/connect_supplies.tcl flow/mnr_quad/global_place.tcl flow/mnr_quad/config_trunk.tcl flow/mnr_quad/link_place.tcl flow/mnr_quad/seed_place.tcl
+	@$(QUAD_STAMP) 3 flow/common/scan_stitch.tcl flow/mnr_quad/scan_chains.tcl flow/mnr_quad/scan_enable_tree.tcl flow/mnr_quad/post_global_place.tcl flow/common/connect_supplies.tcl flow/mnr_quad/global_place.tcl flow/mnr_quad/config_trunk.tcl flow/mnr_quad/link_place.tcl flow/mnr_quad/seed_place.tcl
 	@$(QUAD_STAMP) 4 flow/mnr_quad/clock_plan.tcl flow/mnr_quad/clock_balance.tcl flow/mnr_quad/post_cts.tcl \
 	    flow/common/post_cts.tcl
 	@$(QUAD_STAMP) 5 flow/mnr_quad/config.mk flow/mnr_quad/global_route.tcl

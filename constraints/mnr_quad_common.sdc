@@ -125,11 +125,13 @@ if {$mode eq "east_off"} {
 # Drivers and loads
 # ---------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-# Every pin is held to the cells' own slew limit, the macros' inputs too.
-# The tile's views have no limit at their inputs, and a 1.3 ns edge on the
-# west config bus at tile W3 once hid 189 ps of its delay (flat timing of
-# runs 22 and 27, on views whose arcs did not follow the input slew).
-set_max_transition 320 [current_design]
+# Every pin is held 10% under the cells' own 320 ps slew limit, the
+# macros' inputs too, so that a rebuild keeps the limit (doc/specification.rst,
+# section 9.6). The tile's views have no limit at their inputs, and a
+# 1.3 ns edge on the west config bus at tile W3 once hid 189 ps of its
+# delay (flat timing of runs 22 and 27, on views whose arcs did not follow
+# the input slew).
+set_max_transition 288 [current_design]
 set_load 3 [all_outputs]
 set_load 5 [get_ports {next_west_out[*] next_east_out[*]}]
 

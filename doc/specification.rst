@@ -959,7 +959,8 @@ with sharp edges at the pins, and the extra uncertainty was 25 ps and 20 ps.
 Flat timing of the routed pair (runs 22 and 27) then read the west config bus
 into tile W3 222 ps worse than the views did, 189 ps of it from a 1.32 ns
 edge at the tile's pin. The quadrant's constraints therefore hold every pin,
-the macros' inputs included, to the cells' slew limit of 320 ps.
+the macros' inputs included, to a slew limit, since release 1.4 the 288 ps
+of section 9.6, 10% under the cells' own 320 ps.
 
 9.4 Cells and IR drop
 ---------------------
@@ -1010,7 +1011,7 @@ scripts/views/timing_views.py, with the level's functional constraints, one
 session for each corner, clock pin driver and output load. Every input is
 driven in turn by seven cells from BUFx16f to INVxp33, and by INVxp33 with
 1.5, 3.5 and 6 fF added at the port, so that its arcs follow the slew at the
-pin up to the 320 ps that the quadrant's constraints allow. The clock pin
+pin beyond the cells' 320 ps limit. The clock pin
 is driven by seven cells from BUFx24 to HB1xp67, among them the quadrant's
 clock leaf (BUFx4f, LVT), and by BUFx2 with 5, 10 and 20 fF added at the
 pin, and outputs are loaded with 1 to 64 fF. At each point a setup or hold
@@ -1050,6 +1051,47 @@ worst setup and hold paths of each mode at SS and FF, with the tiles' extra
 clock pin uncertainty (section 9.3) taken out of the view's slack. On the
 quadrant rebuilt on these views (run 48) all 120 checks agree within 5 ps,
 from 4.5 ps pessimistic to 3.8 ps optimistic.
+
+9.6 Guard bands
+---------------
+
+Builds of one commit on one machine repeat exactly, stage by stage. Builds
+on two machines gave quadrants that differed by up to 2 ps of hold at FF,
+0.4 ps of setup at SS and 5 ps of port skew (runs/repeatability.rst), and
+release 1.3 was signed off with 1.7 ps of hold at FF. A margin that small
+could be lost in a rebuild elsewhere, so the quadrant is built to the guard
+bands below. They are the project's own bars on top of the limits of
+sections 6, 9.1 and 9.3, and they hold at sign-off and in flat timing of
+the routed pair, in every mode.
+
+==============================  =========================  ==============================
+Figure                          Guard band                 Basis
+==============================  =========================  ==============================
+Setup slack at SS               at least +5 ps             more than ten times the
+                                                           spread between machines
+Hold slack at FF                at least +5 ps             2.5 times the spread
+Hold slack at SS and TT         positive                   the limit itself
+Slew at every pin and corner    at most 288 ps             10% under the cells' 320 ps
+==============================  =========================  ==============================
+
+The 288 ps stands in the quadrant's constraints as its slew limit, so that
+sign-off judges it at every corner. The scan enable, which reaches the scan
+flops, the tiles, the clock gates' test enables and the control stages all
+over the quadrant, is distributed by a planned buffer tree
+(flow/mnr_quad/scan_enable_tree.tcl). The slack bands are checked on
+sign-off's figures by scripts/figures and in flat timing by
+scripts/flat_timing.
+
+The repairs after routing judge the nets they change on estimated wires,
+and the figures they end on differ from sign-off's. With a repair to 5 ps
+of setup and 4 ps of hold, sign-off read 3 to 4 ps more setup and 2.1 to
+2.4 ps less hold (runs 47 and 48). The ECO stage therefore repairs hold to
+10 ps (5 ps, the error and the spread) and setup to 5 ps, and its hold
+repair may not take setup under 5 ps. The trim after it keeps every hold
+path group at 7.5 ps or its start and every setup group at 6 ps or its
+start, less 0.5 ps, raises clk_core to clk_axi crossings under 7.5 ps of
+hold, and swaps setup paths under 8 ps at SS to LVT only where hold stays
+at 7.5 ps. Repair aims 10% under the 288 ps slew limit.
 
 10. Verification
 ================

@@ -111,8 +111,9 @@ export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 10
 # Repair works on estimated wires. Run 30 left 38 pins above the 320 ps
 # limit after detailed routing, up to 476 ps at the row-3 tiles' config
-# inputs, so repair aims 20% below the limit.
-export SLEW_MARGIN       = 20
+# inputs, so repair aimed 20% below it (256 ps). The SDC now sets 288 ps,
+# and 10% under that keeps the same aim.
+export SLEW_MARGIN       = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 # The config chains (flow/mnr_quad/config_trunk.tcl) are planned: repair
 # may size their repeaters but removes no buffer, and their nets are

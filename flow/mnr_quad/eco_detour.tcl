@@ -7,7 +7,7 @@
 # in the channel west of it, and the routed net between them, round W2 by
 # its row gap, reached 336.6 ps of slew at the slow corner against 320 ps.
 # This stage reads the routed database with its extraction at the slow
-# corner. For each pin over 95% of the slew limit whose net a buffer
+# corner. For each pin over 95% of the SDC's 288 ps bar whose net a buffer
 # drives, the buffer moves half way between its own driver and its loads
 # when it stands more than 20 um from there; it is legalized with every
 # other cell locked, and its two nets are routed again.
@@ -53,7 +53,7 @@ set dbu [$block getDbUnitsPerMicron]
 # Pins near the slew limit, from the timer's report
 # ---------------------------------------------------------------------------
 set report_file [file rootname $out_file]_slew.rpt
-set_max_transition 304 [current_design]
+set_max_transition 274 [current_design]
 report_check_types -max_slew -violators > $report_file
 set handle [open $report_file]
 set lines [split [read $handle] \n]

@@ -277,7 +277,8 @@ puts "eco_repair: with useful skew, setup [worst max] ps, hold [worst min] ps"
 
 # Slew first: the flow's repair judged the long config data nets on global
 # routes, and some last segments came out 160 um long (run 35: 426 ps of
-# slew against 320 ps at the slow corner).
+# slew against 320 ps at the slow corner). The SDC's bar is 288 ps, and
+# the repair aims 10% under it, because changed nets are estimated.
 if {[catch {repair_design -slew_margin 10 -verbose} message]} {
   puts "eco_repair: slew repair stopped: $message"
 }
@@ -286,11 +287,21 @@ puts "eco_repair: after the slew repair, setup [worst max] ps, hold [worst min] 
 # Rebuffering reads the incremental router's global routes, which it
 # updates only at its end, and stopped on a resized driver's net
 # (RSZ-0074); the moves made until then stand.
-if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose} message]} {
+#
+# Margins over the sign-off guard bands of 5 ps (doc/specification.rst,
+# section 9.6). Setup: after a repair to 5 ps sign-off read 3 to 4 ps
+# more (runs 47 and 48: +5.0 estimated, +8.1 and +9.0 signed off), so 5
+# ps stands, and hold repair may not take setup under it. Hold: sign-off
+# read 2.1 and 2.4 ps less than the estimate (+4.0 and +4.1 estimated,
+# +1.93 and +1.70 signed off), and a build of one commit on another
+# machine differed by 2 ps of hold, so the repair aims at 5 + 2.4 + 2.
+set setup_margin 5
+set hold_margin 10
+if {[catch {repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning -verbose} message]} {
   puts "eco_repair: setup repair stopped: $message"
 }
 puts "eco_repair: after the setup repair, setup [worst max] ps, hold [worst min] ps"
-if {[catch {repair_timing -hold -hold_margin 4 -verbose} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose} message]} {
   puts "eco_repair: hold repair stopped: $message"
 }
 puts "eco_repair: after the hold repair (changed nets estimated), setup [worst max] ps, hold [worst min] ps"

@@ -3,6 +3,7 @@
 # ===========================================================================
 
 source $::env(PROJECT_DIR)/flow/mnr_quad/scan_chains.tcl
+source $::env(PROJECT_DIR)/flow/mnr_quad/scan_enable_tree.tcl
 
 # The config chains' repeaters (config_trunk.tcl) stood FIRM through
 # global placement. From here on they are PLACED, so that repair may size

@@ -117,9 +117,11 @@ measure_corners "$work/trimmed.odb" after 0
 # by 20.5, 13.1 and 8.2 ps (slow, typical, fast) after the trim; with both
 # registers on their RVT twins, which keep the footprint and the pins,
 # the timer read +8.8, +4.3 and +0.8 ps. So where the worst such hold
-# misses at any corner, its two registers, if LVT, become RVT, and the
-# corners are measured again.
-crossing_regs=$(awk -F'\t' '$1 == "slack" && $2 == "core_axi_hold" && $3 < 0 {
+# falls under TRIM_CROSSING_KEEP ps at any corner (the 5 ps guard band
+# and 2 ps between machines, doc/specification.rst, section 9.6), its two
+# registers, if LVT, become RVT, and the corners are measured again.
+crossing_keep=${TRIM_CROSSING_KEEP:-7.5}
+crossing_regs=$(awk -F'\t' -v keep="$crossing_keep" '$1 == "slack" && $2 == "core_axi_hold" && $3 < keep {
         for (i = 4; i <= 5; i++) { name = $i; sub(/\/[^\/]*$/, "", name); print name }
     }' "$work"/after_{SS,FF,TT}.tsv | sort -u)
 if [[ -n $crossing_regs ]]; then
@@ -150,10 +152,12 @@ fi
 # or inverters of its worst path to their LVT twins (at most
 # TRIM_SETUP_STEPS an endpoint). Each swapped cell's worst hold path is
 # then timed at SS, FF and TT in the functional and scan shift modes, and a
-# swap whose hold falls under TRIM_HOLD_KEEP ps anywhere is left out.
-setup_margin=${TRIM_SETUP_MARGIN:-5}
+# swap whose hold falls under TRIM_HOLD_KEEP ps anywhere is left out. Both
+# bars stand over the 5 ps guard bands (doc/specification.rst, section
+# 9.6), by 3 ps of setup and by the 2 ps of hold between machines.
+setup_margin=${TRIM_SETUP_MARGIN:-8}
 setup_steps=${TRIM_SETUP_STEPS:-4}
-hold_keep=${TRIM_HOLD_KEEP:-5}
+hold_keep=${TRIM_HOLD_KEEP:-7.5}
 rm -f "$work"/setup_*
 awk -F'\t' -v margin="$setup_margin" '$1 == "end" && $2 == "max" && $3 < margin { print $7 }' \
     "$work/after_SS.tsv" | sort -u > "$work/setup_ends.txt"

@@ -9,9 +9,15 @@ lassign $argv slow_file fast_file swap_file
 set corners {SS FF}
 
 # Targets and margins (ps)
+# A path group keeps its start or the keep of its side, less the slip.
+# The keeps stand over the sign-off guard bands of 5 ps
+# (doc/specification.rst, section 9.6) by the 2 ps of hold and 0.4 ps of
+# setup that builds of one commit differed by between machines, with
+# 0.5 ps to spare.
 set target       20.0
-set keep         2.0
-set slip         1.0
+set hold_keep    7.5
+set setup_keep   6.0
+set slip         0.5
 set swap_cost    0.01
 
 # ---------------------------------------------------------------------------
@@ -225,8 +231,9 @@ proc evaluate {state} {
   }
 
   # Path groups
-  # Crossings are traded against each other. Any other group keeps 2 ps
-  # or its start, less the slip, and a failing one loses at most the slip.
+  # Crossings are traded against each other, by their hold under the keep.
+  # Any other group keeps its side's keep or its start, less the slip, and
+  # a failing one loses at most the slip.
   set crossing_cost 0.0
   set other_cost 0.0
   set broken 0
@@ -249,17 +256,20 @@ proc evaluate {state} {
       set change [expr {-$change}]
     }
     set worst [expr {[dict get $figures worst] + $change}]
+    set keep [expr {$side eq "min" ? $::hold_keep : $::setup_keep}]
     if {[is_crossing $launch_clock $capture_clock]} {
       if {$side eq "min"} {
         set worst_crossing [expr {min($worst_crossing, $worst)}]
-      }
-      if {$worst < 0} {
+        if {$worst < $keep} {
+          set crossing_cost [expr {$crossing_cost + ($keep - $worst) * ($keep - $worst)}]
+        }
+      } elseif {$worst < 0} {
         set crossing_cost [expr {$crossing_cost + $worst * $worst}]
       }
       continue
     }
     if {[dict exists $figures passing]
-        && [dict get $figures passing] + $change < max(0.0, min($::keep, [dict get $figures passing]) - $::slip)} {
+        && [dict get $figures passing] + $change < max(0.0, min($keep, [dict get $figures passing]) - $::slip)} {
       incr broken
     }
     if {[dict get $figures worst] < 0} {

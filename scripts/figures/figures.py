@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import json
 import re
 import sys
 import time
@@ -21,6 +22,8 @@ SELFTEST_DIR = levels.PROJECT_DIR / "tests" / "cases" / "figures"
 
 SLVT_LIMIT_PCT = 25.0
 CHANNEL_LIMIT_UM = 10.0
+GUARD_MODES = ["functional", "east_off", "scan_shift"]
+GUARD_BANDS_PS = {("setup", "SS"): 5.0, ("hold", "FF"): 5.0, ("hold", "SS"): 0.0, ("hold", "TT"): 0.0}
 LEVEL_SDC = {"mnr_tile": "mnr_tile.sdc", "mnr_quad": "mnr_quad_functional.sdc"}
 
 
@@ -155,6 +158,37 @@ def macro_kind(name):
 
 
 # ---------------------------------------------------------------------------
+# Guard bands on the quadrant's sign-off figures
+# ---------------------------------------------------------------------------
+def guard_rows(report_path):
+    """Slack of each mode and corner against doc/specification.rst, 9.6."""
+    path = Path(report_path)
+    if not path.is_file():
+        raise ScriptError(f"missing file: sign-off report {path}")
+    try:
+        figures = json.loads(path.read_text())["figures"]
+    except (ValueError, KeyError) as error:
+        raise ScriptError(f"unparsed output: {path} ({error})")
+    rows = []
+    failures = []
+    for (side, corner), guard in GUARD_BANDS_PS.items():
+        for mode in GUARD_MODES:
+            key = f"{side}_slack_{mode}_{corner}_ns"
+            if key not in figures:
+                raise ScriptError(f"unparsed output: {path} lacks {key}")
+            slack = 1000.0 * levels.number(figures[key], key)
+            passed = slack >= guard if guard > 0 else slack > 0
+            status = "ok" if passed else "under"
+            bar = f"{guard:.0f}" if guard > 0 else "> 0"
+            rows.append(["mnr_quad", f"sign-off {side} slack, {mode} {corner}", f"{slack:+.2f}", "ps",
+                         bar, status])
+            if not passed:
+                failures.append(f"mnr_quad: sign-off {side} slack {slack:+.2f} ps in {mode} at {corner}, "
+                                f"guard band {bar} ps")
+    return rows, failures
+
+
+# ---------------------------------------------------------------------------
 # Across the levels
 # ---------------------------------------------------------------------------
 def flat_rows(arguments, notes):
@@ -208,6 +242,10 @@ def parse_arguments(argv):
     parser.add_argument("--quad-odb", help="quadrant database (default: newest stage in build/)")
     parser.add_argument("--tile-views", help="folder of the tile's LEF and Liberty views")
     parser.add_argument("--no-flat", action="store_true", help="leave out clock arrival across the levels")
+    parser.add_argument("--signoff-report", default=str(levels.PROJECT_DIR / "build" / "signoff" / "mnr_quad" /
+                                                        "report.json"),
+                        help="the quadrant's sign-off report, for the guard bands")
+    parser.add_argument("--no-guard", action="store_true", help="leave out the guard bands")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--work", default=str(levels.default_work("figures")))
@@ -231,6 +269,10 @@ def figures(arguments):
         failures += view_match(rows)
     if not arguments.no_flat and set(arguments.levels) == {"mnr_tile", "mnr_quad"}:
         rows += flat_rows(arguments, notes)
+    if not arguments.no_guard and "mnr_quad" in arguments.levels:
+        guard_table, guard_failures = guard_rows(arguments.signoff_report)
+        rows += guard_table
+        failures += guard_failures
 
     table = Path(arguments.work) / "figures.csv"
     with open(table, "w", newline="") as out:
@@ -260,7 +302,8 @@ def verdict(failures):
 
 
 def selftest(arguments):
-    """A file that is no database must stop the run, never give zeros."""
+    """A file that is no database must stop the run, never give zeros, and
+    a thin hold slack must fail the guard band."""
     case = parse_arguments(["--levels", "mnr_tile", "--no-flat",
                             "--tile-odb", str(SELFTEST_DIR / "not_a_database.odb"),
                             "--work", str(Path(arguments.work) / "selftest")])
@@ -270,10 +313,22 @@ def selftest(arguments):
     except ScriptError as error:
         failures = [str(error)]
     status = verdict(failures)
-    if status and any("tool error" in failure for failure in failures):
-        print("SELFTEST PASS: the bad database stopped the run")
+    database_rejected = status and any("tool error" in failure for failure in failures)
+    print("=== rejected as expected" if database_rejected else "=== NOT rejected by the tool")
+
+    print("=== selftest case: a sign-off report with 1.7 ps of hold at FF")
+    try:
+        _, failures = guard_rows(SELFTEST_DIR / "thin_hold_report.json")
+    except ScriptError as error:
+        failures = [str(error)]
+    status = verdict(failures)
+    thin_rejected = (status and len(failures) == 1 and "hold slack +1.70 ps in functional at FF" in failures[0])
+    print("=== rejected as expected" if thin_rejected else "=== NOT rejected for the thin hold alone")
+
+    if database_rejected and thin_rejected:
+        print("SELFTEST PASS: both bad inputs rejected")
         return 0
-    print("SELFTEST FAIL: the bad database was not rejected by the tool")
+    print("SELFTEST FAIL: a bad input was not rejected")
     return 1
 
 

@@ -144,8 +144,8 @@ def slack_text(value):
     return "none" if value is None else f"{value / 1000.0:+.3f}"
 
 
-def parse_session(mode, corner, values):
-    """Figures of one session in ns, and the reasons it fails."""
+def parse_session(mode, corner, values, guard_bands):
+    """Figures of one session in ps, and the reasons it fails."""
     failures = []
     figures = {"mode": mode, "corner": corner}
     for key in ["unlinked", "unannotated", "setup_wns", "setup_tns", "hold_wns", "hold_tns",
@@ -163,6 +163,14 @@ def parse_session(mode, corner, values):
         if figures[f"{side}_wns"] < 0:
             failures.append(f"{mode}/{corner}: {side} WNS {figures[side + '_wns'] / 1000:+.3f} ns, "
                             f"{int(figures[side + '_violations'])} endpoints")
+    # Guard bands: setup at the slow corner, hold at the fast one
+    guarded = {"slow": ("setup", guard_bands["setup"]), "fast": ("hold", guard_bands["hold"])}
+    if corner in guarded:
+        side, guard = guarded[corner]
+        wns = figures[f"{side}_wns"]
+        if 0 <= wns < guard:
+            failures.append(f"{mode}/{corner}: {side} WNS {wns / 1000:+.4f} ns, under the "
+                            f"{guard / 1000:.3f} ns guard band")
     figures["cross"] = {}
     for side in ["setup", "hold"]:
         paths = []
@@ -247,6 +255,10 @@ def parse_arguments(argv):
     parser.add_argument("--tiles", nargs="+", default=levels.TILE_INSTANCES)
     parser.add_argument("--ideal-clocks", action="store_true")
     parser.add_argument("--crossing-paths", type=int, default=2)
+    parser.add_argument("--setup-guard-ps", type=float, default=5.0,
+                        help="least setup slack at the slow corner (doc/specification.rst, 9.6)")
+    parser.add_argument("--hold-guard-ps", type=float, default=5.0,
+                        help="least hold slack at the fast corner (doc/specification.rst, 9.6)")
     parser.add_argument("--jobs", type=int, default=2, help="sessions run at once")
     parser.add_argument("--threads", type=int, default=4, help="threads in all")
     parser.add_argument("--timeout", type=int, default=3600)
@@ -287,7 +299,9 @@ def flat_timing(arguments):
         except ScriptError as error:
             failures.append(f"{mode}/{corner}: {error}")
             continue
-        figures, session_failures = parse_session(mode, corner, values)
+        figures, session_failures = parse_session(mode, corner, values,
+                                                  {"setup": arguments.setup_guard_ps,
+                                                   "hold": arguments.hold_guard_ps})
         all_figures.append(figures)
         failures.extend(session_failures)
 
@@ -323,6 +337,8 @@ def selftest(arguments):
         ("sign-off constraints without a port reference", "no port reference",
          ["--tile-spef", str(SELFTEST_DIR / "tile.spef"),
           "--quad-signoff", str(SELFTEST_DIR / "signoff_unreferenced")]),
+        ("setup guard band beyond the slack", "guard band",
+         ["--tile-spef", str(SELFTEST_DIR / "tile.spef"), "--setup-guard-ps", "1000000"]),
     ]
     common = ["--tile-netlist", str(SELFTEST_DIR / "tile.v"),
               "--quad-netlist", str(SELFTEST_DIR / "quad.v"),
