@@ -124,6 +124,8 @@ if {[llength $::enable_rows] == 0} {
 
 # The nearest site of any row to a point, by Manhattan distance
 proc nearest_site {x y master} {
+  set x [expr {round($x)}]
+  set y [expr {round($y)}]
   set width [$master getWidth]
   set best ""
   set best_cost 0
@@ -170,17 +172,19 @@ proc enable_buffer {kind master x y} {
 # The result is the input pin that the parent's net takes, with its place.
 proc reach {child x y} {
   lassign $child iterm child_x child_y
-  set length [expr {abs($child_x - $x) + abs($child_y - $y)}]
+  set start_x $child_x
+  set start_y $child_y
+  set length [expr {abs($start_x - $x) + abs($start_y - $y)}]
+  set dy [expr {abs($start_y - $y)}]
   set stages [expr {int(ceil(double($length) / $::enable_stage)) - 1}]
   for {set step 1} {$step <= $stages} {incr step} {
-    # Repeater step counted from the child towards the parent
+    # Distance from the child along the path
     set along [expr {double($step) * $length / ($stages + 1)}]
-    set dy [expr {abs($child_y - $y)}]
     if {$along <= $dy} {
-      set point_x $child_x
-      set point_y [expr {$child_y + ($y > $child_y ? 1 : -1) * $along}]
+      set point_x $start_x
+      set point_y [expr {$start_y + ($y > $start_y ? 1 : -1) * $along}]
     } else {
-      set point_x [expr {$child_x + ($x > $child_x ? 1 : -1) * ($along - $dy)}]
+      set point_x [expr {$start_x + ($x > $start_x ? 1 : -1) * ($along - $dy)}]
       set point_y $y
     }
     lassign [enable_buffer repeater $::enable_node_master $point_x $point_y] inst net
