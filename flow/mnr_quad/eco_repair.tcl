@@ -306,6 +306,58 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_m
 }
 puts "eco_repair: after the hold repair (changed nets estimated), setup [worst max] ps, hold [worst min] ps"
 
+# Hold endpoints left under the margin
+# With a 10 ps margin the repair stopped on E0's scan inputs with setup to
+# spare (run 49: u_tile_e0/scan_in[0] at +0.32 ps of hold at FF and
+# +62 ps of setup at SS, behind four BUFx2 from scan_in_east[0]), and
+# inserted buffers elsewhere. Each endpoint still under the margin at FF
+# gets one BUFx2 at its driver, which takes the endpoint's wire, as long as
+# its setup at SS stays above the setup margin with the buffer's delay
+# there (about 25 ps); three rounds at most.
+proc endpoint_slack {pin min_max corner} {
+  set slack 1e6
+  foreach path [find_timing_paths -to $pin -path_delay $min_max -corner $corner -group_path_count 1] {
+    set slack [expr {min($slack, [get_property $path slack])}]
+  }
+  return $slack
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set pad_delay 25.0
+set pads 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -corner FF -slack_max $hold_margin \
+                  -group_path_count 200 -endpoint_path_count 1] {
+    lappend ends [get_full_name [get_property $path endpoint]]
+  }
+  set padded 0
+  foreach name [lsort -unique $ends] {
+    set pin [get_pins $name]
+    set hold [endpoint_slack $pin min FF]
+    set setup [endpoint_slack $pin max SS]
+    if {$hold >= $hold_margin || $setup - $pad_delay < $setup_margin} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set box [[$driver getInst] getBBox]
+    set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+      -buffer_name hold_pad_$pads -net_name hold_pad_net_$pads
+    puts "eco_repair: hold pad at $name (hold [format %.2f $hold] ps at FF, setup [format %.2f $setup] ps at SS)"
+    incr pads
+    incr padded
+  }
+  if {$padded == 0} {
+    break
+  }
+}
+puts "eco_repair: $pads hold pads, setup [worst max] ps, hold [worst min] ps"
+
 # Scan hops from clk_core into clk_axi
 # Where a chain passes from a clk_core register to a clk_axi register, the
 # hop has a functional hold check across the crossing, which this session
