@@ -22,6 +22,8 @@ import flat_timing  # noqa: E402
 SESSION = HERE / "boundary_session.tcl"
 SHIFT_CASES = sorted(flat_timing.SELFTEST_DIR.glob("view_shift*.txt"))
 CHECKS = ["setup", "hold"]
+SUPPLY_PIN = re.compile(r"^\s*PIN\s+(\S+)\s*\n(?:(?!\s*END).*\n)*?\s*USE\s+(?:POWER|GROUND)\s*;",
+                        re.MULTILINE)
 
 # Largest difference between the view's and the flat slack of a path, in
 # ps, either way (doc/specification.rst, section 9.5).
@@ -62,6 +64,7 @@ def run_session(kind, mode, corner, inputs, arguments, threads, queries=None):
         "BOUNDARY_PROPAGATED": int(inputs["propagated"]),
         "BOUNDARY_TILES": " ".join(arguments.tiles),
         "BOUNDARY_PATHS": arguments.paths,
+        "BOUNDARY_SUPPLIES": " ".join(inputs["supplies"]),
         "BOUNDARY_RESULTS": results,
         "BOUNDARY_REPORT": out / "paths.rpt",
         "SIGNOFF_MODE": mode,
@@ -94,6 +97,16 @@ def run_session(kind, mode, corner, inputs, arguments, threads, queries=None):
     return records, seconds
 
 
+def tile_supplies(corner, views_dir):
+    """Supply pins of the tile's abstract, which its views list as pins."""
+    lef = levels.require_file(levels.tile_view(corner, views_dir).parent / "mnr_tile.lef",
+                              "tile abstract")
+    supplies = sorted(set(SUPPLY_PIN.findall(lef.read_text())))
+    if not supplies:
+        raise ScriptError(f"no supply pin in {lef}")
+    return supplies
+
+
 def figures(entry, what):
     """Slack, uncertainty, start and end of a path record."""
     if len(entry) < 4:
@@ -103,29 +116,81 @@ def figures(entry, what):
             "start": entry[2], "end": entry[3]}
 
 
-def view_paths(records, arguments):
-    """{check: [path]} of the view session, worst first."""
+def pin_groups(records, kind, tiles):
+    """{tile: {group: [pin]}} of a session, in the tile's port order."""
+    groups = {tile: {} for tile in tiles}
+    for entry in records.get("group", []):
+        if len(entry) < 3 or entry[0] not in groups or entry[1] in groups[entry[0]]:
+            raise ScriptError(f"unparsed output: {kind} group {entry}")
+        groups[entry[0]][entry[1]] = entry[2:]
+    for tile in tiles:
+        if not groups[tile]:
+            raise ScriptError(f"{kind} session: no data pin on {tile}")
+    return groups
+
+
+def view_path(entry, what, arguments):
+    path = figures(entry[:4], what)
+    path["crossed"] = entry[4:]
+    if not path["crossed"]:
+        raise ScriptError(f"unparsed output: {what} crosses no tile pin")
+    path["inside_start"] = in_tile(path["start"], arguments.tiles)
+    path["inside_end"] = in_tile(path["end"], arguments.tiles)
+    return path
+
+
+def counted(records, key, check):
+    entries = [entry for entry in records.get(key, []) if entry[:1] == [check]]
+    if len(entries) != 1:
+        raise ScriptError(f"unparsed output: view session has no {key} count for {check}")
+    return int(levels.number(entries[0][1], f"{key} count"))
+
+
+def view_paths(records, groups, arguments):
+    """{check: [path]} of the view session, the worst first and then the
+    worst of each pin group. A path chosen twice is kept once, with both
+    reasons; a group without a path keeps its pins for the flat search."""
     paths = {}
     for check in CHECKS:
-        counted = [entry for entry in records.get("paths", []) if entry[:1] == [check]]
-        if len(counted) != 1:
-            raise ScriptError(f"unparsed output: view session has no path count for {check}")
+        chosen = {}
         found = [entry for entry in records.get("path", []) if entry[0] == check]
-        if len(found) != int(levels.number(counted[0][1], "path count")):
+        if len(found) != counted(records, "paths", check):
             raise ScriptError(f"unparsed output: view session lists {len(found)} {check} paths "
-                              f"of {counted[0][1]}")
+                              f"of {counted(records, 'paths', check)}")
         if not found:
             raise ScriptError(f"view session: no {check} path through a tile data pin")
-        paths[check] = []
         for entry in found:
-            path = figures(entry[2:6], f"view {check} path {entry[1]}")
-            path["crossed"] = entry[6:]
-            if not path["crossed"]:
-                raise ScriptError(f"unparsed output: view {check} path {entry[1]} crosses no "
-                                  f"tile pin")
-            path["inside_start"] = in_tile(path["start"], arguments.tiles)
-            path["inside_end"] = in_tile(path["end"], arguments.tiles)
-            paths[check].append(path)
+            path = view_path(entry[2:], f"view {check} path {entry[1]}", arguments)
+            path["reasons"] = [f"worst {entry[1]}"]
+            chosen[(path["start"], path["end"], tuple(path["crossed"]))] = path
+
+        # Worst of each pin group
+        found = [entry for entry in records.get("group_path", []) if entry[0] == check]
+        expected = sum(len(groups[tile]) for tile in arguments.tiles)
+        if counted(records, "group_paths", check) != expected or len(found) != expected:
+            raise ScriptError(f"unparsed output: view session lists {len(found)} {check} group "
+                              f"paths of {expected} groups")
+        empty = []
+        seen = set()
+        for entry in found:
+            if len(entry) < 4 or entry[2] not in groups.get(entry[1], {}) or \
+                    (entry[1], entry[2]) in seen:
+                raise ScriptError(f"unparsed output: view {check} group path {entry[:3]}")
+            tile, group = entry[1], entry[2]
+            seen.add((tile, group))
+            reason = f"group {group} of tile {tile}"
+            if entry[3:] == ["none"]:
+                empty.append({"tile": tile, "group": group, "pins": groups[tile][group],
+                              "reasons": [reason]})
+                continue
+            path = view_path(entry[3:], f"view {check} {reason}", arguments)
+            key = (path["start"], path["end"], tuple(path["crossed"]))
+            if key in chosen:
+                chosen[key]["reasons"].append(reason)
+            else:
+                path["reasons"] = [reason]
+                chosen[key] = path
+        paths[check] = list(chosen.values()) + empty
     return paths
 
 
@@ -134,15 +199,35 @@ def in_tile(pin, tiles):
 
 
 def queries(paths):
-    """The flat session's searches: check, index, from, to and tile pins.
-    A side that lies inside a tile is matched by the tile pin alone."""
+    """The flat session's searches. A path is matched by check, from, to
+    and tile pins, where a side inside a tile is matched by the tile pin
+    alone. A group without a path by view is searched through any pin."""
     lines = []
     for check in CHECKS:
         for index, path in enumerate(paths[check], 1):
+            if "pins" in path:
+                lines.append(["group", check, str(index)] + path["pins"])
+                continue
             start = "-" if path["inside_start"] else path["start"]
             end = "-" if path["inside_end"] else path["end"]
-            lines.append([check, str(index), start, end] + path["crossed"])
+            lines.append(["path", check, str(index), start, end] + path["crossed"])
     return lines
+
+
+def group_failures(mode, corner, view_groups, flat_groups, tiles):
+    """Pin groups that the view and the netlist do not share."""
+    failures = []
+    for tile in tiles:
+        view, flat = view_groups[tile], flat_groups[tile]
+        for group in sorted(view.keys() | flat.keys()):
+            if group not in flat:
+                failures.append(f"{mode}/{corner} {tile}: pin group {group} by view only")
+            elif group not in view:
+                failures.append(f"{mode}/{corner} {tile}: pin group {group} by netlist only")
+            elif sorted(view[group]) != sorted(flat[group]):
+                failures.append(f"{mode}/{corner} {tile}: pin group {group} has {len(view[group])} "
+                                f"pins by view and {len(flat[group])} by netlist")
+    return failures
 
 
 def flat_matches(records, paths):
@@ -176,6 +261,23 @@ def compare(mode, corner, paths, matches):
     extras = set()
     for check in CHECKS:
         for index, path in enumerate(paths[check], 1):
+            reasons = ", ".join(path["reasons"])
+            match = matches[(check, index)]
+
+            # Group without a path by view
+            if "pins" in path:
+                pins = f"{path['tile']}/{path['group']}"
+                if match is None:
+                    rows.append([check, index, reasons, pins, "-", "none", "none", "-", "-", "-",
+                                 "no path"])
+                    continue
+                rows.append([check, index, reasons, pins, "-", "none", f"{match['slack']:+.2f}",
+                             "-", "-", "-", "FAIL"])
+                failures.append(f"{mode}/{corner} {check} {index}: no path through {pins} by view, "
+                                f"flat {match['slack']:+.2f} ps from {match['start']} to "
+                                f"{match['end']}")
+                continue
+
             # Quadrant side
             pins = " > ".join(path["crossed"])
             if not path["inside_start"]:
@@ -184,12 +286,11 @@ def compare(mode, corner, paths, matches):
                 quad_side = f"to {path['end']}"
             else:
                 quad_side = "tile to tile"
-            match = matches[(check, index)]
+            chosen = f"{pins}, {quad_side}; chosen as {reasons}"
             if match is None:
-                rows.append([check, index, pins, quad_side, f"{path['slack']:+.2f}", "none",
-                             "-", "-", "-", "FAIL"])
-                failures.append(f"{mode}/{corner} {check} {index}: not found flat ({pins}, "
-                                f"{quad_side})")
+                rows.append([check, index, reasons, pins, quad_side, f"{path['slack']:+.2f}",
+                             "none", "-", "-", "-", "FAIL"])
+                failures.append(f"{mode}/{corner} {check} {index}: not found flat ({chosen})")
                 continue
 
             # Raw and judged differences
@@ -197,7 +298,7 @@ def compare(mode, corner, paths, matches):
             extra = path["uncertainty"] - match["uncertainty"]
             if extra and not path["inside_end"]:
                 failures.append(f"{mode}/{corner} {check} {index}: uncertainty differs by "
-                                f"{extra:+.2f} ps on a path ending outside the tiles ({pins})")
+                                f"{extra:+.2f} ps on a path ending outside the tiles ({chosen})")
             if path["inside_end"]:
                 extras.add((check, path["uncertainty"], match["uncertainty"]))
             adjusted = raw + extra
@@ -205,10 +306,10 @@ def compare(mode, corner, paths, matches):
             if result == "FAIL":
                 failures.append(f"{mode}/{corner} {check} {index}: view {path['slack']:+.2f} ps, "
                                 f"flat {match['slack']:+.2f} ps, difference {adjusted:+.2f} ps "
-                                f"beyond {TOLERANCE_PS:.0f} ps ({pins}, {quad_side})")
+                                f"beyond {TOLERANCE_PS:.0f} ps ({chosen})")
             elif abs(raw) > TOLERANCE_PS:
                 result = "PASS*"
-            rows.append([check, index, pins, quad_side, f"{path['slack']:+.2f}",
+            rows.append([check, index, reasons, pins, quad_side, f"{path['slack']:+.2f}",
                          f"{match['slack']:+.2f}", f"{raw:+.2f}", f"{extra:+.2f}",
                          f"{adjusted:+.2f}", result])
     return rows, failures, extras
@@ -216,18 +317,22 @@ def compare(mode, corner, paths, matches):
 
 def one_job(mode, corner, inputs, arguments, threads):
     view_records, view_seconds = run_session("view", mode, corner, inputs, arguments, threads)
-    paths = view_paths(view_records, arguments)
+    view_groups = pin_groups(view_records, "view", arguments.tiles)
+    paths = view_paths(view_records, view_groups, arguments)
     flat_records, flat_seconds = run_session("flat", mode, corner, inputs, arguments, threads,
                                              queries(paths))
+    flat_groups = pin_groups(flat_records, "flat", arguments.tiles)
     matches, drivers = flat_matches(flat_records, paths)
     rows, failures, extras = compare(mode, corner, paths, matches)
+    failures = group_failures(mode, corner, view_groups, flat_groups, arguments.tiles) + failures
+    groups = sum(len(view_groups[tile]) for tile in arguments.tiles)
     return {"rows": rows, "failures": failures, "extras": extras, "drivers": drivers,
-            "seconds": view_seconds + flat_seconds}
+            "worst": arguments.paths, "groups": groups, "seconds": view_seconds + flat_seconds}
 
 
 def write_tables(jobs, outcomes, out):
-    headers = ["check", "#", "tile pins", "quadrant side", "view ps", "flat ps", "raw ps",
-               "extra ps", "judged ps", "result"]
+    headers = ["check", "#", "chosen as", "tile pins", "quadrant side", "view ps", "flat ps",
+               "raw ps", "extra ps", "judged ps", "result"]
     for mode, corner in jobs:
         outcome = outcomes.get((mode, corner))
         print(file=out)
@@ -236,6 +341,12 @@ def write_tables(jobs, outcomes, out):
             print(f"  not compared: {outcome}", file=out)
             continue
         levels.print_table(headers, outcome["rows"], out=out)
+        results = [row[-1] for row in outcome["rows"]]
+        print(f"  {len(results) - results.count('no path')} paths compared, the {outcome['worst']} "
+              f"worst of each check and the worst through each of {outcome['groups']} pin groups "
+              f"of the tiles", file=out)
+        print(f"  {results.count('no path')} group checks without a constrained path, by view "
+              f"and flat", file=out)
         for check, view_uncertainty, flat_uncertainty in sorted(outcome["extras"]):
             print(f"  {check} uncertainty at the capturing tile: view {view_uncertainty:.2f} ps, "
                   f"flat {flat_uncertainty:.2f} ps", file=out)
@@ -246,6 +357,8 @@ def write_tables(jobs, outcomes, out):
     print(f"extra: uncertainty of the view's check beyond the flat one's, taken out of the view "
           f"slack; judged = raw + extra, within {TOLERANCE_PS:.0f} ps either way; PASS* = the raw "
           f"difference alone is beyond it", file=out)
+    print("no path: the pin group carries no constrained path of the check in the mode, by view "
+          "and flat", file=out)
 
 
 # ---------------------------------------------------------------------------
@@ -288,9 +401,12 @@ def boundary_compare(arguments):
 
     inputs = {corner: flat_timing.session_inputs(arguments, corner, notes)
               for corner in arguments.corners}
+    for corner in arguments.corners:
+        inputs[corner]["supplies"] = tile_supplies(corner, arguments.tile_views)
     first = inputs[arguments.corners[0]]
     print(f"tile   {first['tile']['stage']:12s} {first['tile']['netlist']}")
     print(f"quad   {first['quad']['stage']:12s} {first['quad']['netlist']}")
+    print(f"supply {'':12s} {' '.join(first['supplies'])}, left out of the pin groups")
     for corner in arguments.corners:
         print(f"view   {corner:12s} {levels.tile_view(corner, arguments.tile_views)}")
         print(f"SPEF   {corner:12s} {inputs[corner]['tile']['spef']}")
@@ -442,6 +558,8 @@ def selftest_case(path, arguments):
     views.mkdir(parents=True)
     source = levels.tile_view(case["corner"], arguments.tile_views)
     moved = shift_view(source, views / source.name, case["pins"], case["arc"], case["shift_ps"])
+    abstract = levels.require_file(source.parent / "mnr_tile.lef", "tile abstract")
+    shutil.copy(abstract, views / abstract.name)
     print(f"=== selftest: {moved} {case['arc']} arcs on {case['pins']} moved by "
           f"{case['shift_ps']:+.1f} ps in {views / source.name}")
 
@@ -465,21 +583,37 @@ def selftest_case(path, arguments):
         failures, notes = [str(error)], []
     status = verdict(failures, notes)
 
-    # Failures through the shifted pins, and no others beyond the baseline's
-    shifted = [failure for failure in failures if "beyond" in failure and any(
-        name_matches(pin.split("/", 1)[-1], case["pins"])
-        for pin in re.findall(r"u_tile_\w+/[^ ,)>]+", failure))]
-    unranked = lambda text: re.sub(r"\b(setup|hold) \d+:", r"\1:", text)  # noqa: E731
-    known = {unranked(failure) for failure in baseline}
-    others = [failure for failure in failures if failure not in shifted and unranked(failure) not in known]
+    # Failures through the shifted pins, and no others beyond the baseline's.
+    # A path that the unshifted view fails already proves nothing either way,
+    # since the group paths bring such paths into the comparison.
+    known = {path_identity(failure) for failure in baseline}
+    shifted = [failure for failure in failures if "beyond" in failure
+               and path_identity(failure) not in known and any(
+                   name_matches(pin.split("/", 1)[-1], case["pins"])
+                   for pin in re.findall(r"u_tile_\w+/[^ ,)>]+", failure))]
+    others = [failure for failure in failures
+              if failure not in shifted and path_identity(failure) not in known]
+    by_group = [failure for failure in shifted if "; chosen as worst" not in failure]
     if baseline:
         print(f"=== selftest: {len(baseline)} failures of the unshifted view, not counted")
     if status and shifted and not others:
         print(f"case PASS: the shifted view fails on {len(shifted)} paths through "
-              f"{case['pins']} and on nothing else")
+              f"{case['pins']} that the unshifted view passes ({len(by_group)} of them chosen as "
+              f"a pin group's worst alone) and on nothing else")
         return 0
     print(f"case FAIL: {len(shifted)} failures through the shifted pins, {len(others)} others")
     return 1
+
+
+def path_identity(failure):
+    """Check, tile pins and quadrant side of a failed path, which stay when
+    the view's figures and the path's rank move. Other failures are taken
+    as written, without their row number."""
+    match = re.match(r"^(\S+ (?:setup|hold)) \d+: .*\(([^;()]+)(?:; chosen as [^()]*)?\)$",
+                     failure)
+    if match:
+        return f"{match.group(1)}: {match.group(2)}"
+    return re.sub(r"\b(setup|hold) \d+:", r"\1:", failure)
 
 
 def main(argv=None):

@@ -126,12 +126,12 @@ close [open $::env(BOUNDARY_REPORT) w]
 # uncertainty, so it is read from the report, and a check without the
 # line has none. The report is taken by redirection, since
 # with_output_to_variable runs its body where the path end is not seen.
-proc path_figures {side index path_end} {
+proc path_figures {label path_end} {
   sta::redirect_string_begin
   sta::report_path_end $path_end
   set text [sta::redirect_string_end]
   set report [open $::env(BOUNDARY_REPORT) a]
-  puts $report "=== $side $index\n$text"
+  puts $report "=== $label\n$text"
   close $report
 
   if {![regexp -line {^[ \t]+-?[0-9.]+[ \t]+slack \(} $text]} {
@@ -159,38 +159,89 @@ proc object_of {name} {
 }
 
 # ---------------------------------------------------------------------------
+# Pin groups of the tiles
+# ---------------------------------------------------------------------------
+# A group is a port bus or single port of mnr_tile by its base name, as
+# north_in[*] or scan_en. The view lists the supply pins of the tile's LEF
+# as well, and they are left out with clk_core. The groups are recorded by
+# view and flat alike, so that a view out of step with the netlist shows.
+proc pin_groups {tile} {
+  set groups [dict create]
+  foreach pin [get_pins $tile/*] {
+    set name [string range [get_full_name $pin] [string length $tile/] end]
+    if {$name eq "clk_core" || $name in $::env(BOUNDARY_SUPPLIES)} {
+      continue
+    }
+    regsub {\[[0-9]+\]$} $name {[*]} group
+    dict lappend groups $group $pin
+  }
+  return $groups
+}
+
+foreach tile $tiles {
+  set groups($tile) [pin_groups $tile]
+  dict for {group pins} $groups($tile) {
+    record group $tile $group {*}[lmap pin $pins {get_full_name $pin}]
+    foreach pin $pins {
+      set is_data([get_full_name $pin]) 1
+    }
+  }
+}
+
+# ---------------------------------------------------------------------------
 # View: worst paths through the tiles' data pins
 # ---------------------------------------------------------------------------
 # The crossed pins are those of the path's data part, in path order; the
 # timer lists a path's pins from the end.
-if {!$flat} {
-  # Data pins of the tiles
-  set data_pins {}
-  foreach tile $tiles {
-    foreach pin [get_pins $tile/*] {
-      if {[get_property $pin lib_pin_name] ne "clk_core"} {
-        lappend data_pins $pin
-        set is_data([get_full_name $pin]) 1
-      }
+proc crossed_pins {path_end} {
+  global is_data
+  set crossed {}
+  foreach pin [lreverse [[$path_end path] pins]] {
+    set name [get_full_name $pin]
+    if {[info exists is_data($name)] && $name ni $crossed} {
+      lappend crossed $name
     }
   }
-  # Worst paths of each check
+  return $crossed
+}
+
+if {!$flat} {
+  set data_pins {}
+  foreach tile $tiles {
+    dict for {group pins} $groups($tile) {
+      lappend data_pins {*}$pins
+    }
+  }
+
   foreach {side min_max} {setup max hold min} {
+    # Worst paths of each check
     set ends [find_timing_paths -through $data_pins -path_delay $min_max \
                 -group_path_count $::env(BOUNDARY_PATHS) -endpoint_path_count 1 -sort_by_slack]
     set index 0
     foreach path_end [lrange $ends 0 [expr {$::env(BOUNDARY_PATHS) - 1}]] {
-      set crossed {}
-      foreach pin [lreverse [[$path_end path] pins]] {
-        set name [get_full_name $pin]
-        if {[info exists is_data($name)] && $name ni $crossed} {
-          lappend crossed $name
-        }
-      }
       incr index
-      record path $side $index {*}[path_figures $side $index $path_end] {*}$crossed
+      record path $side $index {*}[path_figures "$side $index" $path_end] \
+        {*}[crossed_pins $path_end]
     }
     record paths $side $index
+
+    # Worst path of each pin group
+    set count 0
+    foreach tile $tiles {
+      dict for {group pins} $groups($tile) {
+        set ends [find_timing_paths -through $pins -path_delay $min_max \
+                    -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+        incr count
+        if {[llength $ends]} {
+          set path_end [lindex $ends 0]
+          record group_path $side $tile $group \
+            {*}[path_figures "$side $tile $group" $path_end] {*}[crossed_pins $path_end]
+        } else {
+          record group_path $side $tile $group none
+        }
+      }
+    }
+    record group_paths $side $count
   }
 }
 
@@ -213,9 +264,10 @@ proc leaf_drivers {pin} {
   return $drivers
 }
 
-# Each query is 'check index from to pin...', with '-' for a side that
-# lies inside a tile. The path ends of a search are freed by the next, so
-# each is recorded at once.
+# A path query is 'path check index from to pin...', with '-' for a side
+# that lies inside a tile. A group query is 'group check index pin...' and
+# asks for any path through one of the pins. The path ends of a search
+# are freed by the next, so each is recorded at once.
 if {$flat} {
   set queries [open $::env(BOUNDARY_QUERIES)]
   while {[gets $queries line] >= 0} {
@@ -223,29 +275,33 @@ if {$flat} {
       continue
     }
     set fields [split $line "\t"]
-    if {[llength $fields] < 5} {
-      error "boundary_session: unparsed query '$line'"
-    }
-    lassign $fields side index from to
-
-    # Quadrant side and tile pins
+    lassign $fields kind side index
     set arguments {}
-    if {$from ne "-"} {
-      lappend arguments -from [object_of $from]
-    }
-    set through [lmap name [lrange $fields 4 end] {object_of $name}]
-    for {set i 0} {$i < [llength $through] - 1} {incr i} {
-      set driver [leaf_drivers [lindex $through $i]]
-      if {[llength $driver] == 1 && $driver eq [leaf_drivers [lindex $through $i+1]]} {
-        record driver $side $index [get_full_name [lindex $through $i]] [get_full_name $driver]
-        lset through $i $driver
+    if {$kind eq "group" && [llength $fields] >= 4} {
+      lappend arguments -through [lmap name [lrange $fields 3 end] {object_of $name}]
+    } elseif {$kind eq "path" && [llength $fields] >= 6} {
+      lassign [lrange $fields 3 4] from to
+
+      # Quadrant side and tile pins
+      if {$from ne "-"} {
+        lappend arguments -from [object_of $from]
       }
-    }
-    foreach pin $through {
-      lappend arguments -through $pin
-    }
-    if {$to ne "-"} {
-      lappend arguments -to [object_of $to]
+      set through [lmap name [lrange $fields 5 end] {object_of $name}]
+      for {set i 0} {$i < [llength $through] - 1} {incr i} {
+        set driver [leaf_drivers [lindex $through $i]]
+        if {[llength $driver] == 1 && $driver eq [leaf_drivers [lindex $through $i+1]]} {
+          record driver $side $index [get_full_name [lindex $through $i]] [get_full_name $driver]
+          lset through $i $driver
+        }
+      }
+      foreach pin $through {
+        lappend arguments -through $pin
+      }
+      if {$to ne "-"} {
+        lappend arguments -to [object_of $to]
+      }
+    } else {
+      error "boundary_session: unparsed query '$line'"
     }
 
     # Worst path of the same check
@@ -253,7 +309,7 @@ if {$flat} {
     set ends [find_timing_paths {*}$arguments -path_delay $min_max \
                 -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
     if {[llength $ends]} {
-      record match $side $index {*}[path_figures $side $index [lindex $ends 0]]
+      record match $side $index {*}[path_figures "$side $index" [lindex $ends 0]]
     } else {
       record match $side $index none
     }
