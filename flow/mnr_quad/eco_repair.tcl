@@ -472,7 +472,33 @@ global_route -end_incremental
 # Routing, fill and supplies
 # ---------------------------------------------------------------------------
 set_thread_count $threads
-detailed_route -output_drc [file rootname $out_file]_drc.rpt -droute_end_iter 15 -verbose 1
+# The router can stop on a pin without an access point on a net that the
+# repair did not touch (run 49: the SE pin of a config register beside new
+# hold pads, DRT-1231). That net's wire is destroyed and the route run
+# again, three times at most.
+# The error's text reaches only the log, so the router's messages are
+# captured and printed after each attempt.
+for {set attempt 1} {1} {incr attempt} {
+  utl::redirectStringBegin
+  set failed [catch {detailed_route -output_drc [file rootname $out_file]_drc.rpt -droute_end_iter 15 -verbose 1} message]
+  set output [utl::redirectStringEnd]
+  puts $output
+  if {!$failed} {
+    break
+  }
+  if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error "eco_repair: detailed route stopped: $message"
+  }
+  set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco_repair: detailed route stopped on $pin_name, which has no net: $message"
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco_repair: detailed route stopped on $pin_name (DRT-1231), [$net getName] routed again"
+}
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
                   FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
