@@ -1046,11 +1046,14 @@ boundary checks on run 47's databases is within 5 ps, the worst 4.7 ps
 pessimistic (run 48, runs/boundary_compare_run48_views.txt).
 
 The quadrant's timing through the tiles' pins by the views is compared with
-flat timing of the routed pair by ``make boundary-compare``, on the ten
-worst setup and hold paths of each mode at SS and FF, with the tiles' extra
-clock pin uncertainty (section 9.3) taken out of the view's slack. On the
-quadrant rebuilt on these views (run 48) all 120 checks agree within 5 ps,
-from 4.5 ps pessimistic to 3.8 ps optimistic.
+flat timing of the routed pair by ``make boundary-compare``, with the tiles'
+extra clock pin uncertainty (section 9.3) taken out of the view's slack. In
+each mode at SS and FF it compares the ten worst setup and hold paths
+through any tile pin and, since release 1.4, the worst setup and hold path
+through every pin group (a port bus or single port) of every tile, so that
+a view error on pins outside the ten worst paths is seen too. On the
+quadrant of release 1.3 (run 48) all 120 checks of the ten worst paths
+agreed within 5 ps, from 4.5 ps pessimistic to 3.8 ps optimistic.
 
 9.6 Guard bands
 ---------------

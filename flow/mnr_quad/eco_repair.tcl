@@ -439,14 +439,23 @@ foreach register $axi_registers {
 puts "eco_repair: $hops scan hops from clk_core into clk_axi ([llength $axi_registers] clk_axi registers)"
 
 # Only new and resized cells move
+# New cells keep one site free on each side. Abutted to a config
+# register, a new buffer left its SE pin without an access point and the
+# route stopped (run 49, DRT-1231).
 set locked {}
+set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $old_places $name] && [dict get $old_places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {![dict exists $old_places $name]} {
+    lappend added $name
   }
+}
+if {[llength $added] > 0} {
+  set_placement_padding -instances [get_cells -quiet $added] -left 1 -right 1
 }
 detailed_placement
 foreach inst $locked {
@@ -489,7 +498,10 @@ for {set attempt 1} {1} {incr attempt} {
   if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
     error "eco_repair: detailed route stopped: $message"
   }
-  set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+  }
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco_repair: detailed route stopped on $pin_name, which has no net: $message"
   }
