@@ -505,11 +505,57 @@ for {set attempt 1} {1} {incr attempt} {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco_repair: detailed route stopped on $pin_name, which has no net: $message"
   }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # The pin's cell and its neighbours stand as the flow routed them, but
+  # the router's repair of a nearby violation ripped up the pin's net and
+  # found no access point again (run 49: a config register's SE pin with
+  # a scan enable leaf buffer abutting it). Buffers and inverters that
+  # abut the cell therefore move one site or more away, and their nets and
+  # the pin's net are routed again.
+  set inst [$iterm getInst]
+  set box [$inst getBBox]
+  set site [[lindex [$block getRows] 0] getSpacing]
+  set moved {}
+  foreach other [$block getInsts] {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMin] != [$box yMin] || [$other isFixed]
+        || [[$other getMaster] isSequential] || ![regexp {^(BUF|INV|HB)} [[$other getMaster] getName]]} {
+      continue
+    }
+    if {[$other_box xMax] >= [$box xMin] - $site && [$other_box xMin] <= [$box xMax] + $site} {
+      lappend moved $other
+    }
   }
-  puts "eco_repair: detailed route stopped on $pin_name (DRT-1231), [$net getName] routed again"
+  global_route -start_incremental
+  set nets [list [$iterm getNet]]
+  set frozen {}
+  foreach other [$block getInsts] {
+    if {$other ni $moved && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend frozen $other
+    }
+  }
+  foreach other $moved {
+    foreach other_iterm [$other getITerms] {
+      if {[$other_iterm getNet] ne "NULL" && [[$other_iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend nets [$other_iterm getNet]
+      }
+    }
+  }
+  if {[llength $moved] > 0} {
+    set_placement_padding -instances [get_cells -quiet [lmap other $moved { $other getName }]] -left 2 -right 2
+    detailed_placement
+  }
+  foreach other $frozen {
+    $other setPlacementStatus PLACED
+  }
+  foreach net [lsort -unique $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  puts "eco_repair: detailed route stopped on $pin_name (DRT-1231): [llength $moved] abutting buffers moved,\
+ [llength [lsort -unique $nets]] nets routed again"
 }
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                   DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
