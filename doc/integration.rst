@@ -434,12 +434,14 @@ project's other scripts pass, ``signoff run --release`` passes at both
 levels, ``make handoff`` passes with both its checks, and ``make
 boundary-compare`` passes. Releases 1.2 (commit 15b3296), 1.1 (commit
 c0b805c) and 1.0 (commit bd1022a) are recorded in runs/release_1_2.rst,
-runs/release_1_1.rst and runs/release_1_0.rst. signoff/pending holds one
-row of the project's own: one of the two cases of the boundary
-comparison's self-test no longer reaches the paths that the check compares.
-Margins an integrator should know: quadrant setup +9.0 ps at the slow
-corner and hold +1.7 ps at the fast corner (an AXI write address input);
-flat timing +9 ps and +2 ps. Figures through the image RAM and the clusters rest on their
+runs/release_1_1.rst and runs/release_1_0.rst. The margins the die may count on are release 1.3's: quadrant setup
++9.0 ps at the slow corner and hold +1.7 ps at the fast corner (an AXI
+write address input), flat timing +9 ps and +2 ps, and 305.0 ps of slew
+against the cells' 320 ps. The flow after release 1.3 builds the quadrant
+to the guard bands of the specification, section 9.6 (5 ps of setup and
+hold, 288 ps of slew), but its first build (run 49) has no clean route and
+no sign-off, so no hand-off of that flow exists. signoff/pending lists
+that build's misses and the per-group boundary comparison's result. Figures through the image RAM and the clusters rest on their
 typical-only views and are estimates. The quadrant's routed database passes
 through an ECO stage (useful skew at register groups, slew, setup and hold
 repair), a detour stage and a trim (clock pads and path buffers to LVT)

@@ -1094,7 +1094,11 @@ repair may not take setup under 5 ps. The trim after it keeps every hold
 path group at 7.5 ps or its start and every setup group at 6 ps or its
 start, less 0.5 ps, raises clk_core to clk_axi crossings under 7.5 ps of
 hold, and swaps setup paths under 8 ps at SS to LVT only where hold stays
-at 7.5 ps. Repair aims 10% under the 288 ps slew limit.
+at 7.5 ps. Repair aims 10% under the 288 ps slew limit. An endpoint that
+the hold repair leaves under its margin while its setup has room gets a
+buffer at its driver. The first build to these settings (run 49,
+runs/guard_bands.rst) did not complete its ECO route, so no sign-off has
+shown the bands yet (signoff/pending).
 
 10. Verification
 ================

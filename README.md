@@ -23,7 +23,18 @@ the databases.
 
 ## Targets and results
 
-Release 1.3 is declared at commit 407f83b (runs/release_1_3.rst). The
+Release 1.3 is declared at commit 407f83b (runs/release_1_3.rst) and is
+the signed-off design. Since then the quadrant's flow aims at guard bands
+over the locked limits (doc/specification.rst, section 9.6: at least 5 ps
+of setup at SS and of hold at FF in every mode, slew at most 288 ps), with
+a planned scan enable tree, a 288 ps slew bar in the constraints and wider
+ECO and trim margins. Its first build (run 49, runs/guard_bands.rst) did
+not complete the ECO stage's route (118 router violations after a DRT-1231
+stop), so the quadrant of this commit's flow is not signed off, and `make
+signoff` here does not rebuild release 1.3: check out 407f83b for that.
+Every figure in the table below is release 1.3's.
+
+The
 tile's Liberty views, characterized from its routed netlist
 (scripts/views/timing_views.py), now also cover the slow data edges (up to
 about 340 ps) and the clock pin edges (55 to 79 ps at FF behind the east
@@ -138,18 +149,31 @@ Closed:
   quadrant's timing by the views agrees with flat timing within 5 ps in all
   120 path checks.
 
-Open: signoff/pending holds one row of the project's own,
-`boundary_compare_selftest`. The boundary comparison's self-test has two
-cases. The one that moves the tile view's `scan_in` setup arcs by 10 ps no
-longer reaches the ten worst setup paths of run 48, which all end at E3's
-config inputs, so the check compares no shifted path and the case fails;
-the case on `config_address[*]` is failed by the check on 7 paths, as it
-should be, so `make own-selftests` fails on the first case alone.
-Weaknesses that remain, with their figures: the quadrant's hold margin at
-the fast corner is 1.7 ps (an AXI write address input) and its setup
-margin 9.0 ps; flat timing's are 2 ps and 9 ps, and 7 ps of hold and 19 ps
-of setup through a tile boundary. The RAM and cluster views are
-typical-only, so every figure through them is an estimate.
+Open: signoff/pending holds three rows of the project's own, all on the
+flow since release 1.3 (runs/guard_bands.rst).
+- `quad_eco_route`: run 49's ECO route stopped on DRT-1231 (no access point
+  at an east config register's SE pin), its retry ended with 118
+  violations, and the detour stage's route stopped the same way, so there
+  is no final quadrant of this flow.
+- `guard_bands`: no sign-off has shown the guard bands yet. Run 49's ECO
+  ended at +5.03 ps of setup and +8.49 ps of hold on its estimates (release
+  1.3: +5.01 and +4.08), and four pins read 289.9 to 305.4 ps of slew at SS
+  before the detour stage, none on the new scan enable tree.
+- `boundary_compare`: with every tile pin group compared, 210 checks on run
+  49's quadrant before its ECO (wires estimated) are beyond 5 ps, the
+  largest on the link inputs, where the tile's view covers the bypassed
+  path that the quadrant ties off (365 to 405 ps pessimistic by view). Both
+  self-test cases are now caught, so `boundary_compare_selftest` has left
+  the list.
+
+Weaknesses of release 1.3 that remain, with their figures: the quadrant's
+hold margin at the fast corner is 1.7 ps (an AXI write address input) and
+its setup margin 9.0 ps; flat timing's are 2 ps and 9 ps, and 7 ps of hold
+and 19 ps of setup through a tile boundary. A rebuild of release 1.3 on
+run 49's machine (run 50) equals run 48 in every stage file, so the spread
+between machines in runs/repeatability.rst is not explained. The RAM and
+cluster views are typical-only, so every figure through them is an
+estimate.
 
 CI (`.ci/run` with an empty HOME, 4 cores) passed 11 of 11 steps at commit
 acc7259, the last commit of release 1.3 that the flow reads (14 min), and
@@ -171,7 +195,7 @@ not contain. Only `SIGNOFF PASS` from `signoff run` is signed off.
 | `make signoff` | every level from a clean build, `signoff run` on each, and the project's own scripts |
 | `make handoff` | GDS, LEF, Liberty (slow, typical, fast), netlist, SPEF per corner and stand-alone SDC per mode and corner of both levels, with the UPF and the cluster views, into build/handoff with MANIFEST.tsv; then the hand-off timed alone against sign-off |
 | `make handoff-selftest`, `make views-check`, `make views-selftest` | the hand-off check on a bad input; the Liberty views against their netlists, and that check on shifted arcs |
-| `make boundary-compare` | the quadrant's slack through the tiles' pins by the views against flat timing |
+| `make boundary-compare` | the quadrant's slack through the tiles' pins by the views against flat timing, on the ten worst paths and the worst path of every tile pin group |
 
 Under load, signoff's mutant runner has once failed to start a bench script
 that it had just written ("Text file busy"); CI then repeats that step once
