@@ -442,10 +442,41 @@ puts "eco_repair: $hops scan hops from clk_core into clk_axi ([llength $axi_regi
 # New cells keep one site free on each side. Abutted to a config
 # register, a new buffer left its SE pin without an access point and the
 # route stopped (run 49, DRT-1231).
+# Scan enable leaf buffers that abut a register move too, with the same
+# padding: in run 49 the ECO router found no access point at the SE and D
+# pins of east config registers beside them (DRT-1231), where the flow's
+# own route had reached those pins.
+set site [[lindex [$block getRows] 0] getSpacing]
+set register_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isSequential]} {
+    lappend register_boxes [$inst getBBox]
+  }
+}
+set spaced {}
+foreach inst [$block getInsts] {
+  if {![string match scan_enable_tree_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach register $register_boxes {
+    if {[$register yMin] == [$box yMin] && [$register xMax] >= [$box xMin] - $site
+        && [$register xMin] <= [$box xMax] + $site} {
+      lappend spaced [$inst getName]
+      break
+    }
+  }
+}
+puts "eco_repair: [llength $spaced] scan enable buffers abut a register and move"
+
 set locked {}
 set added {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {$name in $spaced} {
+    lappend added $name
+    continue
+  }
   if {[dict exists $old_places $name] && [dict get $old_places $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
