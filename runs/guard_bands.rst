@@ -19,7 +19,8 @@ tile's layout and the RTL are those of release 1.3.
 Run 49 is the first build of that flow. Its ECO stage's route ended with
 118 router violations, so its quadrant was not signed off and release 1.4
 is not declared. Release 1.3 stays the signed-off design. Run 50 rebuilt
-release 1.3's quadrant on the same machine, for the comparison of builds.
+release 1.3's quadrant on the same machine, for the comparison of builds,
+and run 51 rebuilt run 49's with the ECO stage's fix for its route.
 
 Changes
 -------
@@ -107,6 +108,27 @@ which stands in the row gap beside the east region's edge. The route of a
 later build has to reach those pins without the retry, for example by
 keeping the scan enable tree's leaf buffers off the registers' sides at
 placement.
+
+Run 51 rebuilt run 49's flow from a fresh clone (commit 847af3d with the
+change of commit 1f70021 applied) on a copy of run 49's build, which the
+flow rebuilt from synthesis. Every file up to the flow's route
+(5_3_fillcell) equals run 49's (63 files). In its ECO stage the scan
+enable leaf buffers that abut a register move with one site of padding
+(26 buffers, 861 nets routed again), and the route converged in one
+attempt::
+
+  eco_repair: 8 hold pads, setup 5.03 ps, hold 8.49 ps
+  eco_repair: 26 scan enable buffers abut a register and move
+  eco_repair: 861 nets to route again
+  [INFO DRT-0199]   Number of violations = 1159.
+  [INFO DRT-0199]   Number of violations = 146.
+  [INFO DRT-0199]   Number of violations = 107.
+  [INFO DRT-0199]   Number of violations = 0.
+
+The detour stage's route of run 51 then moved the same three buffers and
+passed DRT-1231's registers; it was still in its iterations (112
+violations in its fourth) when this record was written, so run 51 has no
+trim, final database or sign-off either.
 
 Figures reached
 ---------------

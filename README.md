@@ -153,8 +153,10 @@ Open: signoff/pending holds three rows of the project's own, all on the
 flow since release 1.3 (runs/guard_bands.rst).
 - `quad_eco_route`: run 49's ECO route stopped on DRT-1231 (no access point
   at an east config register's SE pin), its retry ended with 118
-  violations, and the detour stage's route stopped the same way, so there
-  is no final quadrant of this flow.
+  violations, and the detour stage's route stopped the same way. With the
+  scan enable leaf buffers beside registers moved in the ECO stage (run
+  51) its route converged to 0 violations, but run 51 had not finished
+  its detour stage, so there is no final quadrant of this flow yet.
 - `guard_bands`: no sign-off has shown the guard bands yet. Run 49's ECO
   ended at +5.03 ps of setup and +8.49 ps of hold on its estimates (release
   1.3: +5.01 and +4.08), and four pins read 289.9 to 305.4 ps of slew at SS
