@@ -125,10 +125,26 @@ attempt::
   [INFO DRT-0199]   Number of violations = 107.
   [INFO DRT-0199]   Number of violations = 0.
 
-The detour stage's route of run 51 then moved the same three buffers and
-passed DRT-1231's registers; it was still in its iterations (112
-violations in its fourth) when this record was written, so run 51 has no
-trim, final database or sign-off either.
+The detour stage of run 51 then moved the same three buffers, and its
+route converged too (187, 77, 76, 4, 4, 0 violations). The trim swapped
+419 clock pads and one path buffer to LVT. Its summary, one corner a
+session on the extraction of the routed database in functional mode::
+
+  Figure (ps)                Corner    Before     After
+  Port skew clk_core         SS         60.82     19.24
+  Port skew clk_core         FF         23.56     26.05
+  Port skew clk_core         TT         17.97     20.18
+  Worst setup                SS        -24.96      9.39
+  Worst hold                 SS         -9.29     15.12
+  Worst hold                 FF          5.20      5.22
+  Worst hold                 TT          0.42     14.06
+  Hold clk_core to clk_axi   FF         20.13     20.50
+
+The trim's figures of release 1.3 after its swaps were setup +9.03 ps at
+SS and hold +1.70 ps at FF, the same as sign-off's. On run 51 the hold at
+FF after the trim is +5.22 ps, just over the guard band, and setup +9.39
+ps. These are the trim's own sessions, not sign-off, and cover the
+functional mode only.
 
 Figures reached
 ---------------
