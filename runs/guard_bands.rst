@@ -140,11 +140,47 @@ session on the extraction of the routed database in functional mode::
   Worst hold                 TT          0.42     14.06
   Hold clk_core to clk_axi   FF         20.13     20.50
 
-The trim's figures of release 1.3 after its swaps were setup +9.03 ps at
+The trim's figures of release 1.3's flow (run 50, equal to run 48) after its swaps were setup +9.03 ps at
 SS and hold +1.70 ps at FF, the same as sign-off's. On run 51 the hold at
 FF after the trim is +5.22 ps, just over the guard band, and setup +9.39
-ps. These are the trim's own sessions, not sign-off, and cover the
-functional mode only.
+ps. These are the trim's own sessions and cover the functional mode only.
+
+The finish stage wrote run 51's 6_final (04:24), and ``signoff run
+signoff/mnr_quad.toml --only slack,electrical,clocks,corners,parasitics,constrained,sdc,exceptions``
+timed it in every mode and corner. Every group passed but electrical::
+
+  PASS  slack        54 of 54 items passed, 52 s
+  figures: period_ns=0.943 setup_slack_ns=0.009389 hold_slack_ns=0.00522 ...
+  fail slew/functional/SS: 1 pins over; worst _5677_/A 0.4174 ns (at most 0.288)
+  SIGNOFF FAIL mnr_quad (not signed off): 7 passed; failed: electrical; not run: ...
+
+The slack of each mode and corner at sign-off's timing, in ps, is listed
+below.
+
+============  =========  =========  =========  =========  =========  =========
+Mode          Setup SS   Setup TT   Setup FF   Hold SS    Hold TT    Hold FF
+============  =========  =========  =========  =========  =========  =========
+functional    +9.39      +152.73    +216.07    +15.12     +14.06     +5.22
+east_off      +9.39      +152.73    +216.07    +15.12     +14.06     +5.22
+scan_shift    +675.71    +757.14    +804.38    +15.12     +14.06     +5.22
+============  =========  =========  =========  =========  =========  =========
+
+So the slack guard bands hold at sign-off's timing in every mode (setup
++9.39 ps at SS against 5, hold +5.22 ps at FF against 5), where release
+1.3 had +9.03 and +1.70 ps. Port skew at the trim was 19.2, 20.2 and
+26.1 ps (SS, TT, FF; release 1.3 20.3, 25.6 and 31.0 ps), and clocks
+passed. One pin breaks the slew bar at every corner, ``_5677_/A``, at
+417.4 ps (SS), 396.2 ps (TT) and 386.2 ps (FF), over the cells' own 320 ps
+too. It read 304.4 ps at SS before the detour stage, which moved its
+driver ``wire806`` towards (210.4, 108.1) um, and legalization put it at
+(260.7, 108.0) um, 50 um from that point, so the net grew longer. The
+detour stage has to keep a move only where the legalized place is near
+its target and the slew improves. Every other pin is within 288 ps.
+
+The full ``signoff run signoff/mnr_quad.toml`` was started on run 51 at
+04:24 and had not ended when this record was written. Flat timing, the
+hand-off, ``make boundary-compare`` on routed parasitics and the release
+runs did not run on run 51.
 
 Figures reached
 ---------------

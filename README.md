@@ -152,15 +152,16 @@ Closed:
 Open: signoff/pending holds three rows of the project's own, all on the
 flow since release 1.3 (runs/guard_bands.rst).
 - `quad_eco_route`: run 49's ECO route stopped on DRT-1231 (no access point
-  at an east config register's SE pin), its retry ended with 118
-  violations, and the detour stage's route stopped the same way. With the
-  scan enable leaf buffers beside registers moved in the ECO stage (run
-  51) its route converged to 0 violations, but run 51 had not finished
-  its detour stage, so there is no final quadrant of this flow yet.
-- `guard_bands`: no sign-off has shown the guard bands yet. Run 49's ECO
-  ended at +5.03 ps of setup and +8.49 ps of hold on its estimates (release
-  1.3: +5.01 and +4.08), and four pins read 289.9 to 305.4 ps of slew at SS
-  before the detour stage, none on the new scan enable tree.
+  at an east config register's SE pin) and ended with 118 violations. With
+  the scan enable leaf buffers beside registers moved in the ECO stage
+  (run 51) the ECO and detour routes converge to 0 violations, but run
+  51's sign-off fails electrical at one pin, `_5677_/A`, 417.4 ps of slew
+  at SS, whose driver the detour stage moved and legalization put 50 um
+  from its target.
+- `guard_bands`: at sign-off's timing of run 51 the slack bands hold in
+  every mode (setup +9.39 ps at SS, hold +5.22 ps at FF; release 1.3:
+  +9.03 and +1.70 ps), but the slew bar fails at that one pin, no full
+  sign-off has passed, and flat timing of the new flow has not run.
 - `boundary_compare`: with every tile pin group compared, 210 checks on run
   49's quadrant before its ECO (wires estimated) are beyond 5 ps, the
   largest on the link inputs, where the tile's view covers the bypassed
