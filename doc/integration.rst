@@ -439,8 +439,9 @@ runs/release_1_1.rst and runs/release_1_0.rst. The margins the die may count on 
 write address input), flat timing +9 ps and +2 ps, and 305.0 ps of slew
 against the cells' 320 ps. The flow after release 1.3 builds the quadrant
 to the guard bands of the specification, section 9.6 (5 ps of setup and
-hold, 288 ps of slew), but its first build (run 49) has no clean route and
-no sign-off, so no hand-off of that flow exists. signoff/pending lists
+hold, 288 ps of slew). Its second build (run 51) meets the slack bands at
+sign-off's timing but has one pin over the slew bar, and it has no full
+sign-off, so no hand-off of that flow exists. signoff/pending lists
 that build's misses and the per-group boundary comparison's result. Figures through the image RAM and the clusters rest on their
 typical-only views and are estimates. The quadrant's routed database passes
 through an ECO stage (useful skew at register groups, slew, setup and hold
