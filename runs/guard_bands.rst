@@ -172,10 +172,13 @@ So the slack guard bands hold at sign-off's timing in every mode (setup
 passed. One pin breaks the slew bar at every corner, ``_5677_/A``, at
 417.4 ps (SS), 396.2 ps (TT) and 386.2 ps (FF), over the cells' own 320 ps
 too. It read 304.4 ps at SS before the detour stage, which moved its
-driver ``wire806`` towards (210.4, 108.1) um, and legalization put it at
-(260.7, 108.0) um, 50 um from that point, so the net grew longer. The
-detour stage has to keep a move only where the legalized place is near
-its target and the slew improves. Every other pin is within 288 ps.
+driver ``wire806`` towards (210.4, 108.1) um. Legalization put the buffer
+back at (260.7, 108.0) um, 1.1 um from its own place and 50 um from the
+target, and the buffer's nets were routed again, so the rise to 417 ps
+came from the new route of the net, not from the buffer's place. A trial
+that put such buffers back exactly at their own places (on run 51's ECO
+database, 04:30) still destroyed and routed their nets again, and was
+stopped before its route ended. Every other pin is within 288 ps.
 
 The full ``signoff run signoff/mnr_quad.toml`` was started on run 51 at
 04:24 and had not ended when this record was written. Flat timing, the

@@ -156,8 +156,8 @@ flow since release 1.3 (runs/guard_bands.rst).
   the scan enable leaf buffers beside registers moved in the ECO stage
   (run 51) the ECO and detour routes converge to 0 violations, but run
   51's sign-off fails electrical at one pin, `_5677_/A`, 417.4 ps of slew
-  at SS, whose driver the detour stage moved and legalization put 50 um
-  from its target.
+  at SS, after the detour stage routed its driver's nets again (304.4 ps
+  before it).
 - `guard_bands`: at sign-off's timing of run 51 the slack bands hold in
   every mode (setup +9.39 ps at SS, hold +5.22 ps at FF; release 1.3:
   +9.03 and +1.70 ps), but the slew bar fails at that one pin, no full
