@@ -30,8 +30,11 @@ of setup at SS and of hold at FF in every mode, slew at most 288 ps), with
 a planned scan enable tree, a 288 ps slew bar in the constraints and wider
 ECO and trim margins. Its first build (run 49, runs/guard_bands.rst) did
 not complete the ECO stage's route (118 router violations after a DRT-1231
-stop), so the quadrant of this commit's flow is not signed off, and `make
-signoff` here does not rebuild release 1.3: check out 407f83b for that.
+stop). The second (run 51) routes cleanly and meets the slack bands at
+sign-off's timing in every mode (setup +9.39 ps at SS, hold +5.22 ps at
+FF), but one pin is over the slew bar, so the quadrant of this commit's
+flow is not signed off, and `make signoff` here does not rebuild release
+1.3: check out 407f83b for that.
 Every figure in the table below is release 1.3's.
 
 The
