@@ -183,8 +183,8 @@ estimate.
 
 CI (`.ci/run` with an empty HOME, 4 cores) passed 11 of 11 steps at commit
 acc7259, the last commit of release 1.3 that the flow reads (14 min), at
-0725334, its record (10 min), and at 13f1624, with the guard band flow
-(10 min).
+0725334, its record (10 min), at 13f1624, with the guard band flow
+(10 min), and at eca92d2 (16 min).
 
 ## Using it
 
