@@ -151,12 +151,13 @@ QUAD_TRIM   := $(QUAD_WORK)/trim
 QUAD_RESULT := $(QUAD_WORK)/results/asap7/mnr_quad/base
 QUAD_ECO    := $(QUAD_WORK)/eco
 ECO_THREADS ?= 7
+DETOUR_THREADS ?= 14
 
 quad: quad-stamps
 	$(QUAD_FLOW) route
 	TILE_VIEWS=$(TILE_VIEWS) ECO_THREADS=$(ECO_THREADS) flow/mnr_quad/eco.sh $(QUAD_ECO) \
 	    $(QUAD_RESULT)/5_3_fillcell.odb $(QUAD_RESULT)/5_route.odb
-	TILE_VIEWS=$(TILE_VIEWS) DETOUR_THREADS=$(ECO_THREADS) flow/mnr_quad/detour.sh $(QUAD_WORK)/detour \
+	TILE_VIEWS=$(TILE_VIEWS) DETOUR_THREADS=$(DETOUR_THREADS) flow/mnr_quad/detour.sh $(QUAD_WORK)/detour \
 	    $(QUAD_RESULT)/5_route.odb
 	TILE_VIEWS=$(TILE_VIEWS) flow/mnr_quad/trim.sh $(QUAD_TRIM) $(QUAD_RESULT)/5_route.odb
 	@$(QUAD_STAMP) 6 flow/mnr_quad/final_report.tcl flow/mnr_quad/final_rc.tcl flow/mnr_quad/trim_apply.tcl \

@@ -179,7 +179,7 @@ if {$step eq "swap"} {
   close $handle
   puts "eco_detour: [llength $swapped] drivers swapped to LVT, $left pins over the 288 ps bar at the slow corner"
   write_db $out_file
-  return
+  exit
 }
 
 # ---------------------------------------------------------------------------
