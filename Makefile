@@ -159,9 +159,12 @@ quad: quad-stamps
 	    $(QUAD_RESULT)/5_3_fillcell.odb $(QUAD_RESULT)/5_route.odb
 	TILE_VIEWS=$(TILE_VIEWS) DETOUR_THREADS=$(DETOUR_THREADS) flow/mnr_quad/detour.sh $(QUAD_WORK)/detour \
 	    $(QUAD_RESULT)/5_route.odb
+	TILE_VIEWS=$(TILE_VIEWS) SPLIT_THREADS=$(DETOUR_THREADS) flow/mnr_quad/split.sh $(QUAD_WORK)/split \
+	    $(QUAD_RESULT)/5_route.odb
 	TILE_VIEWS=$(TILE_VIEWS) flow/mnr_quad/trim.sh $(QUAD_TRIM) $(QUAD_RESULT)/5_route.odb
 	@$(QUAD_STAMP) 6 flow/mnr_quad/final_report.tcl flow/mnr_quad/final_rc.tcl flow/mnr_quad/trim_apply.tcl \
 	    flow/mnr_quad/eco.sh flow/mnr_quad/eco_repair.tcl flow/mnr_quad/detour.sh flow/mnr_quad/eco_detour.tcl \
+	    flow/mnr_quad/split.sh flow/mnr_quad/eco_split.tcl \
 	    $(QUAD_RESULT)/5_route.odb \
 	    $(QUAD_TRIM)/swaps.tsv
 	$(QUAD_FLOW) finish PRE_FINAL_REPORT_TCL=$(PROJECT_DIR)/flow/mnr_quad/final_report.tcl \
