@@ -89,29 +89,140 @@ slew at SS on its extraction (``wire713/A`` 361.9 ps, ``wire698/A``
   eco_detour: wire699 moves 58.3 um, 13.4 um nearer (124.9, 471.3) between its driver and its loads
   eco_detour: wire709 moves 57.2 um, 13.5 um nearer (124.4, 471.8) between its driver and its loads
 
-Its route read 50 violations after each of its first two iterations, and
-had not ended when this record was written (23:00, 70 minutes into the
-stage), and the build was stopped there. The swap step, the trim, the
-finish and every sign-off run of the quadrant did not run, so no figure
-of the mended quadrant after its ECO stage exists.
+Its route read 50 violations after each of its first two iterations,
+and the build was stopped there at 23:00, when the session had to end.
 
-Stage digests
--------------
+Run 53: detour, trim and finish
+-------------------------------
 
-runs/stage_digests_run52.tsv is written by scripts/repeat/stage_digests.py
-from the build as it stood: the tile's stages and views, and the
-quadrant's from synthesis to the ECO stage's database (5_route.odb, equal
-to eco/repaired.odb). A later build of commit b90f933 or of a commit with
-the same flow inputs can be compared with it stage by stage.
+Run 53 carried run 52's build on at commit 2832645, on the same machine.
+The ECO stage's inputs hashed as before, so its database was reused, and
+the detour stage ran again. Its first attempt ended in the driver step::
+
+  eco_detour: wire729 swaps BUFx6f_ASAP7_75t_R to BUFx6f_ASAP7_75t_L for wire728/A
+  eco_detour: wire728/A over the bar after the swaps, 294.40 ps
+  Error: eco_detour.tcl, 183 invoked "return" outside of a proc.
+
+The database had been written, but the session failed, so the stage kept
+nothing. The driver step now ends with ``exit``, and the detour runs on
+14 threads (``DETOUR_THREADS``), which took its route from 70 to 33
+minutes. Its moves and route equal the first attempt's (the same three
+buffers, 0 violations after the fifth iteration). The three pins of the
+ECO extraction are now under 274 ps, but a neighbour, ``wire728/A``, rose
+from under 250 ps to 303.7 ps: the router took ``net728`` round the moved
+buffers in the channel at x = 102 um, and its capacitance grew from 21.9
+to 31.7 fF. The LVT driver brought it to 294.4 ps. The trim swapped 355
+pads and ended at setup +22.0 ps (SS) and hold +2.54 ps (FF).
+
+``signoff run signoff/mnr_quad.toml --record -j 8`` on run 53 failed two
+groups. Every other group that ran passed, LVS, routing, IR, gate-level
+simulation, bench, coverage and mutants among them::
+
+  FAIL  electrical   16 of 19 items passed
+        fail slew/functional/SS: 1 pins over; worst wire728/A 0.2944 ns (at most 0.288)
+  FAIL  clocks       21 of 24 items passed
+        fail slew/functional/TT: 75.768 ps (at most 60), u_distributor.config_data_west[89]$_DFFE_PP_/CLK; 7 of 896 pins over
+
+The clock pins belong to seven distributor registers at (176 to 187,
+367) um, which the tree of their register group hangs on a BUFx24 at
+(158.5, 320.1) um, 67 um away. The ECO stage centres only the tree
+builder's leaf nets (``*__leaf_*``), and this net is a level of the
+group's own tree, so it was left as built. The net is the same in the
+ECO's extraction and after the detour, so the detour did not cause it.
+Sign-off's slack at run 53: setup +22.0 ps at SS and hold +2.54 ps at FF
+in every mode, which meets the limits and misses the hold band of
+section 9.6. Flat timing of run 53 gave setup +22 ps and hold +2.5 ps,
+which fails its own 5 ps band.
+
+Run 54: split stage
+-------------------
+
+Moving a driver shortens one net and lengthens the next, so the fix adds
+a buffer instead (flow/mnr_quad/split.sh and eco_split.tcl, commit
+7423f2a). After the detour, a session at TT lists the clock pins of
+standard-cell registers over 60 ps, and each group of them on one net
+gets a BUFx4f at its centre. A session at SS lists pins over 274 ps, and
+each gets a twin of its buffer driver at the legal place that leaves the
+longer half of the net shortest (the midpoint or a corner of the net's
+L). Only those cells are legalized, and only their nets are routed
+again. A first attempt also split the clock pins of the tiles, the
+clusters and the image RAMs, whose own balance it would have broken, and
+was stopped before its route; the stage now leaves every macro's clock pin
+alone::
+
+  split: 7 clock pins over 60 ps at TT, 1 pins over 274 ps at SS
+  split: split_clock_02373 drives 7 registers of clknet_2_3_0_clknet_clock_regs_row2, 67.0 um from its driver, at (179.0, 366.5)
+  split: split_12374 for wire728/A, 107.7 um from (157.6, 473.7), at (102.3, 473.7), longer half 55.3 um
+
+The split route converged (134, 53, 53, 1, 1 and 0 violations), and the
+trim ended at setup +17.35 ps (SS) and hold +1.07 ps (FF). The table
+compares the sign-off runs of runs 53 and 54.
+
+=====================================  ==========================  ==========================
+Sign-off figure                        Run 53 (commit 2832645)     Run 54 (commit 7423f2a)
+=====================================  ==========================  ==========================
+Setup, SS, every mode                  +22.0 ps                    +17.4 ps
+Hold, FF, every mode                   +2.54 ps                    +1.07 ps
+Register clock pins over 60 ps (TT)    7 (75.8 ps at worst)        0, clocks pass
+Pins over the 288 ps slew bar          1 (wire728/A, 294.4 ps SS)  1 (wire723/A, 306.7 ps SS,
+                                                                   289.5 ps TT)
+Verdict                                SIGNOFF FAIL: electrical,   VERDICT54
+                                       clocks
+=====================================  ==========================  ==========================
+
+The split cured both of run 53's failures and brought a third. Its
+buffer for ``net728`` stands at (102.3, 473.7) um, beside the three
+buffers that the detour moved there, and the router again took a
+neighbouring net round them. The nets belong to one group of repeater
+chains (``wire693`` to ``wire730``, BUFx6f) that runs west from x = 157 um
+and turns south into the channel at x = 102 um. Their capacitance moved as
+follows (extraction of each stage, fF):
+
+==========  ==========  ============  ===========
+Net         ECO stage   after detour  after split
+==========  ==========  ============  ===========
+``net713``  40.5        7.9           7.9
+``net728``  21.9        31.7          7.7
+``net723``  25.7        30.7          34.0
+==========  ==========  ============  ===========
+
+Each buffer moved or added at that corner of the channel lengthens the
+next net of the group, so a further split there would only move the
+miss. The fix that follows from this is to place the group's repeaters
+before routing so that every one of its nets stays under the bar, rather
+than mending one net after the route. It was not tried, since a build of
+the quadrant from placement takes about 3.5 hours on this machine.
+
+UPF against the routed netlist
+------------------------------
+
+``make upf-check`` on run 53's ``6_final.v`` fails. The routed netlist
+has 254 east output bits that enter PD_TOP cells, against 200 in the RTL,
+and 62 of them reach a top-level buffer before a clamp, or with no clamp
+at all:
+
+============================================  =====  =========================================
+East outputs                                  Bits   First cell in PD_TOP
+============================================  =====  =========================================
+``u_tile_e1/south_out`` (to E0 ``north_in``)  30     hold buffers, x 260.4 to 262.9 um
+``u_tile_e0..e2/scan_out`` (east chain hops)  24     repeaters, x 261.5 to 262.2 um, and four
+                                                     in the south band (y 48.9 um) for E0
+``u_tile_e3/scan_out`` (before its clamps)    8      repeaters, x 261.7 to 262.2 um
+============================================  =====  =========================================
+
+The east region begins at x = 263.4 um and y = 49.3 um, and its row gaps
+are blocked, so the flow placed these cells in VDD rows. Each of them
+takes a VDD_SW signal without a clamp, which requirement 5 does not
+allow, and its input floats while the rail is off. Nets between two
+PD_EAST elements need their buffers in VDD_SW rows, which the floorplan
+does not yet offer. Four strategies also fail by name: the routed
+netlist calls the row enables after the clamp instances' ports
+(``g_clamp[k].u_clamp_middleN.clamp_n``), and the check does not follow
+aliases, while ``clamp_north_n`` keeps its name and its 32 clamps pass.
+Release 1.3 was built by the same flow, and its netlist was not checked
+this way.
 
 What did not run
 ----------------
 
-Against the mended quadrant: the detour stage's end and its swap step,
-the trim, the finish, ``signoff run signoff/mnr_quad.toml`` and its
-release run, flat timing, the scan shift, reset and power cycle
-simulations, the IR maps, the figures, ``make upf-check --netlist``,
-``make handoff`` and ``make boundary-compare``. CI (``.ci/run`` in a fresh
-clone with an empty environment, two cores at the lowest priority) passed
-13 of 13 steps at commit b90f933 in 23 minutes, the UPF check and its
-self-test included.
+RUN54_NOTRUN

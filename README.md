@@ -14,7 +14,7 @@ cluster black boxes and five image RAMs. doc/specification.rst is the
 specification, doc/interface.rst fixes every port and register, and
 doc/design_review.rst lists the faults found in the plan and their tests.
 
-![Routed quadrant (run 48 of release 1.3): five macro columns with the tiles' M7 straps and the clusters' M7 pins, the south band with the image RAMs and the top logic, the VDD_SW region (blue) with its blocked channel and row gaps (red)](runs/quad_routed.png)
+![Routed quadrant (run 54, with the mended RTL; release 1.3's run 48 has the same floorplan): five macro columns with the tiles' M7 straps and the clusters' M7 pins, the south band with the image RAMs and the top logic, the VDD_SW region (blue) with its blocked channel and row gaps (red)](runs/quad_routed.png)
 
 The routed tile (M3 to M6) is in runs/tile_routed.png; drawn again from run
 44's tile database, it is the same picture, byte for byte, as run 22's. Both
@@ -32,11 +32,15 @@ commit holds the mended RTL (commit 3bea153) and UPF (commit 05952a0),
 and the quadrant's flow aims at guard bands over the locked limits
 (doc/specification.rst, section 9.6: at least 5 ps of setup at SS and of
 hold at FF in every mode, slew at most 288 ps). The quadrant built from
-them is not signed off: its build (run 52, runs/defect_mends.rst, commit
-b90f933) gave the tile SIGNOFF PASS and a release PASS, equal to run 48 in
-every stage file, and the quadrant routed cleanly through its ECO stage
-(estimate setup +5.14 ps, hold +10.00 ps), but the build stopped in the
-detour stage, before any quadrant sign-off. `make signoff` here does not
+them is not signed off. Its latest build (run 54, commit 7423f2a, on run
+52's tile, which equals run 48's in every stage file and passes sign-off
+and its release run) gives the quadrant SIGNOFF FAIL in one group,
+electrical: one pin, `wire723/A`, has 306.7 ps of slew at SS against the
+SDC's 288 ps bar (the cells' own limit is 320 ps). Slack (setup +17.4 ps
+at SS, hold +1.07 ps at FF), clocks, LVS, routing, IR, gate-level
+simulation, bench, coverage and mutants pass there. The routed netlist
+also fails `make upf-check`: 62 east output bits reach top-level buffers
+in VDD rows (runs/defect_mends.rst). `make signoff` here does not
 rebuild release 1.3: check out 407f83b for that. Every figure in the
 table below is release 1.3's.
 
@@ -121,11 +125,11 @@ Closed:
 - UPF: one isolation strategy per clamp enable, on the 200 east output
   bits that enter PD_TOP (doc/integration.rst, section 7). `make
   upf-check` compares it with the RTL (200 of 200 bits) and, in `make
-  own-checks`, with the routed netlist; `make upf-selftest` shows it
-  failing on three bad files.
+  own-checks`, with the routed netlist, where it fails (below); `make
+  upf-selftest` shows it failing on three bad files.
 - No script or patch of an earlier ECO stands outside the build: the ECO,
-  detour and trim stages of flow/mnr_quad run in every build of the
-  quadrant.
+  detour, split and trim stages of flow/mnr_quad run in every build of
+  the quadrant.
 - Tile bench: nine runs pass on the RTL, with 100% line and branch coverage
   and 30 of 30 (20 of 20 control) mutants caught.
 - Quadrant bench: every run passes on the RTL and on both netlists, with
@@ -151,7 +155,10 @@ Closed:
   (flow/mnr_quad/eco.sh): useful skew counted from slack, leaf buffers
   moved to their registers, slew, setup and hold repair, and incremental
   routing; a detour stage after it (flow/mnr_quad/detour.sh) moves buffers
-  that stand off their nets' way near the slew limit; the trim
+  that stand off their nets' way near the slew limit, and swaps drivers
+  still near it to LVT; a split stage (flow/mnr_quad/split.sh) adds a
+  clock buffer beside registers whose clock pins exceed 60 ps at TT and
+  a buffer on a data net still near the bar; the trim
   (flow/mnr_quad/trim.sh) swaps clock pads to LVT for port skew, moves the
   registers of a failing clk_core to clk_axi hold crossing to RVT, and
   swaps RVT buffers on paths short of setup at the slow corner to LVT where
@@ -168,22 +175,30 @@ Closed:
   quadrant's timing by the views agrees with flat timing within 5 ps in all
   120 path checks.
 
-Open: signoff/pending holds four rows of the project's own
+Open: signoff/pending holds five rows of the project's own
 (runs/defect_mends.rst, runs/guard_bands.rst).
-- `quad_mends_signoff`: the quadrant with the mended RTL and UPF has no
-  final database and no sign-off. Run 52 stopped in the detour stage's
-  route, after a clean ECO route. Its release, hand-off, flat timing, own
-  netlist checks and `make upf-check` on the routed netlist did not run.
-- `quad_eco_route`: run 51's sign-off failed electrical at one pin,
-  `_5677_/A`, 417.4 ps of slew at SS, after the detour stage routed the
-  nets of a buffer that legalization had left in place. The detour stage
-  now keeps only moves that stand and swaps RVT drivers near the bar to
-  LVT (commit 949676d), which no finished build shows yet. Run 52's ECO
-  route converged in one attempt.
-- `guard_bands`: at sign-off's timing of run 51 the slack bands hold in
-  every mode (setup +9.39 ps at SS, hold +5.22 ps at FF; release 1.3:
-  +9.03 and +1.70 ps), but the slew bar fails at that one pin, no full
-  sign-off has passed, and flat timing of the new flow has not run.
+- `quad_mends_signoff`: the quadrant with the mended RTL and UPF is not
+  signed off. Run 54 fails electrical at one pin and passes every other
+  group that had ended when this was written. Its release run, hand-off
+  and boundary comparison did not run.
+- `quad_eco_route`: the mends after routing move a slew miss round one
+  group of repeater chains where it turns into the channel at x = 102 um.
+  Run 51 failed at `_5677_/A` (417.4 ps), run 53 at `wire728/A` (294.4
+  ps) and run 54 at `wire723/A` (306.7 ps), each on a net that the router
+  took round buffers moved or added at that corner. The group's repeaters
+  need placing before the route, which has not been tried.
+- `guard_bands`: run 54 meets the setup band (+17.4 ps at SS) and misses
+  the hold band (+1.07 ps at FF against 5 ps) and the slew bar; run 53's
+  flat timing gave hold +2.5 ps at FF, under its 5 ps band.
+- `upf_netlist`: in the routed netlists of runs 53 and 54, 62 east output
+  bits reach top-level buffers that the flow placed in VDD rows just
+  outside the east region, whose rows are blocked: 30 hold buffers on E1's
+  south_out, 24 repeaters on the east scan chain's hops and 8 between E3's
+  scan_out and its clamps. They take VDD_SW signals without a clamp. The
+  floorplan needs VDD_SW rows for buffers of nets between east elements.
+  The check also fails the four row strategies by name, since the netlist
+  names their enables after the clamps' ports. Release 1.3's netlist was
+  not checked this way.
 - `boundary_compare`: with every tile pin group compared, 210 checks on run
   49's quadrant before its ECO (wires estimated) are beyond 5 ps, the
   largest on the link inputs, where the tile's view covers the bypassed
