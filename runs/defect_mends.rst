@@ -225,4 +225,19 @@ this way.
 What did not run
 ----------------
 
-RUN54_NOTRUN
+On run 54, the project's scan shift, four-state reset and power-cycle
+simulations of the final netlists pass. Flat timing of the routed pair
+gives setup +17 ps at SS and hold +1.1 ps at FF in every mode, with no
+negative slack, and fails its own 5 ps hold band. The IR maps stop
+before any drop is computed: the timer gives ``u_cluster_east0`` 30.457 mW
+against the 30 mW of its view, beyond the script's 1% tolerance, because
+the switching of the cluster's output nets counts to it, and the script
+stops where the timer's figure exceeds a macro's given power by more
+than 1%. It was not run on run 53, and on release 1.3 it passed. ``make upf-check
+--netlist`` fails as described above. The quadrant's release run was
+stopped once the full run had failed electrical, and ``make handoff``,
+``make boundary-compare`` and the release runs of the mended quadrant
+did not run. runs/signoff.csv keeps release 1.3's figures, since no run
+of the mended quadrant is signed off. runs/stage_digests_run53.tsv and
+runs/stage_digests_run54.tsv hold the two builds' stage digests, which
+are equal up to the ECO stage's database.

@@ -179,8 +179,11 @@ Open: signoff/pending holds five rows of the project's own
 (runs/defect_mends.rst, runs/guard_bands.rst).
 - `quad_mends_signoff`: the quadrant with the mended RTL and UPF is not
   signed off. Run 54 fails electrical at one pin and passes every other
-  group that had ended when this was written. Its release run, hand-off
-  and boundary comparison did not run.
+  group that had ended when this was written. Of the project's scripts,
+  scan shift, reset and power cycle pass on it; flat timing fails its 5
+  ps hold band (+1.1 ps at FF); the IR maps stop, since the timer gives
+  `u_cluster_east0` 30.457 mW against the 30 mW of its view. Its release
+  run, hand-off and boundary comparison did not run.
 - `quad_eco_route`: the mends after routing move a slew miss round one
   group of repeater chains where it turns into the channel at x = 102 um.
   Run 51 failed at `_5677_/A` (417.4 ps), run 53 at `wire728/A` (294.4
