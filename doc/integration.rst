@@ -199,7 +199,12 @@ gated with ``scan_en``. The east outputs that stay inside PD_EAST (the
 column's own links, the buses to the east clusters and the scan links
 between east tiles) have no isolation, and signals from VDD into the east
 half need none. ``make upf-check`` compares the UPF's isolation strategies
-with the netlist. The power state table has the states east_on and
+with the netlist. In the routed netlist of the mended quadrant, some of
+those PD_EAST nets and the scan path ahead of the scan clamps pass through
+buffers that the flow placed in VDD rows outside the east region (62 bits,
+listed in runs/defect_mends.rst). Those buffers take VDD_SW signals
+without a clamp, and their inputs float while the rail is off, so that
+layout does not yet meet the power intent. The power state table has the states east_on and
 east_off. OpenROAD's reader skips the supply part of the UPF, which readers
 with the full command set take.
 
@@ -474,5 +479,5 @@ specification, section 9.6) is not signed off, since one pin exceeds the
 reach buffers in VDD rows before a clamp, so no hand-off of it exists. signoff/pending lists what is open. Figures through the image RAM and the clusters rest on their
 typical-only views and are estimates. The quadrant's routed database passes
 through an ECO stage (useful skew at register groups, slew, setup and hold
-repair), a detour stage and a trim (clock pads and path buffers to LVT)
+repair), a detour stage, a split stage and a trim (clock pads and path buffers to LVT)
 before the final views.
