@@ -234,7 +234,8 @@ acc7259, the last commit of release 1.3 that the flow reads (14 min), at
 0725334, its record (10 min), at 13f1624, with the guard band flow
 (10 min), and at eca92d2 (16 min). With the UPF check's two steps it
 passed 13 of 13 at b90f933, in a fresh clone with an empty environment on
-two cores (23 min).
+two cores (23 min), and at 8953d80, with the split stage, on three cores
+(20 min).
 
 ## Using it
 
