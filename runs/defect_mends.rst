@@ -21,20 +21,20 @@ on the RTL of commit c1ac980, and the part passes on the mended RTL
 ==============================  ==================================================  ======================================
 Fault                           Mend                                                Old RTL, bench line
 ==============================  ==================================================  ======================================
-A LOAD of an east tile taken    the join waits while a load that selects an east    ``LOAD of E0 in the join window:
+A LOAD of an east tile taken    the join waits while a load that selects an east    "LOAD of E0 in the join window:
 in the join window: the join    tile is in progress (``east_loading`` in            STATUS 0000040b shows load_busy with
-started E0 while its words      mnr_sequencer.v)                                    east_running``
+started E0 while its words      mnr_sequencer.v)                                    east_running"
 were copied, and they were
 ignored
-An image write passed to the    the RAM port completes an access that has reached   ``image write, reset 1 cycles after
+An image write passed to the    the RAM port completes an access that has reached   "image write, reset 1 cycles after
 RAM port just before a core     the RAM input registers (stage registers without    the handshake: SLVERR, but the word
-reset was written and           reset) and reports it on ``image_done``; the slave  reads f011dc93, expected 0fee236c``
+reset was written and           reset) and reports it on ``image_done``; the slave  reads f011dc93, expected 0fee236c"
 answered SLVERR                 aborts only an access it has not passed on          (12 of 24 writes)
-A reload took the RAM port      the slave drives ``image_pending`` from an image    ``image read behind the LOAD answered
+A reload took the RAM port      the slave drives ``image_pending`` from an image    "image read behind the LOAD answered
 ahead of an image access that   access's handshake to its response, and the         1752 cycles after its handshake, bound
-the slave had taken             sequencer's reload waits for it                     1208``; a read taken 1 cycle before
+the slave had taken             sequencer's reload waits for it                     1208"; a read taken 1 cycle before
                                                                                     the reload answered after 612 cycles
-The UPF's isolation named       one strategy per clamp enable                       ``make upf-selftest``: the former file
+The UPF's isolation named       one strategy per clamp enable                       "make upf-selftest": the former file
 clamp_n, which drives no        (``clamp_row_n[0..3]``, ``clamp_north_n``,          covers 472 PD_EAST-internal port bits
 clamp, and covered every east   ``scan_out_enable``), limited to the 200 east       and names the wrong enable for all
 output                          output bits that enter PD_TOP                       200 clamps
@@ -115,7 +115,7 @@ to 31.7 fF. The LVT driver brought it to 294.4 ps. The trim swapped 355
 pads and ended at setup +22.0 ps (SS) and hold +2.54 ps (FF).
 
 ``signoff run signoff/mnr_quad.toml --record -j 8`` on run 53 failed two
-groups. Every other group that ran passed, LVS, routing, IR, gate-level
+groups. The other 27 passed, DRC, LVS, routing, IR, gate-level
 simulation, bench, coverage and mutants among them::
 
   FAIL  electrical   16 of 19 items passed
@@ -166,11 +166,14 @@ Hold, FF, every mode                   +2.54 ps                    +1.07 ps
 Register clock pins over 60 ps (TT)    7 (75.8 ps at worst)        0, clocks pass
 Pins over the 288 ps slew bar          1 (wire728/A, 294.4 ps SS)  1 (wire723/A, 306.7 ps SS,
                                                                    289.5 ps TT)
-Verdict                                SIGNOFF FAIL: electrical,   VERDICT54
-                                       clocks
+Verdict                                SIGNOFF FAIL: electrical,   SIGNOFF FAIL: electrical
+                                       clocks                      alone (28 groups pass)
 =====================================  ==========================  ==========================
 
-The split cured both of run 53's failures and brought a third. Its
+On run 54, 28 groups pass, DRC (3,723 s), LVS, routing, IR, clocks,
+slack, gate-level simulation, bench, coverage and mutants among them
+(runs/signoff_mnr_quad_run54.txt). The split cured both of run 53's
+failures and brought a third. Its
 buffer for ``net728`` stands at (102.3, 473.7) um, beside the three
 buffers that the detour moved there, and the router again took a
 neighbouring net round them. The nets belong to one group of repeater
