@@ -236,7 +236,9 @@ before any drop is computed: the timer gives ``u_cluster_east0`` 30.457 mW
 against the 30 mW of its view, beyond the script's 1% tolerance, because
 the switching of the cluster's output nets counts to it, and the script
 stops where the timer's figure exceeds a macro's given power by more
-than 1%. It was not run on run 53, and on release 1.3 it passed. ``make upf-check
+than 1%. It was not run on run 53, and on release 1.3 it passed. The figures
+script passes every item but the hold band at FF (+1.07 ps against 5 ps
+in each mode), and the SLVT share is 0% at both levels. ``make upf-check
 --netlist`` fails as described above. The quadrant's release run was
 stopped once the full run had failed electrical, and ``make handoff``,
 ``make boundary-compare`` and the release runs of the mended quadrant

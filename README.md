@@ -181,7 +181,8 @@ Open: signoff/pending holds five rows of the project's own
   signed off. Run 54 fails electrical at one pin and passes the other
   28 groups, DRC included (runs/signoff_mnr_quad_run54.txt). Of the
   project's scripts, scan shift, reset and power cycle pass on it; flat timing fails its 5
-  ps hold band (+1.1 ps at FF); the IR maps stop, since the timer gives
+  ps hold band (+1.1 ps at FF), as does the figures script's (+1.07
+  ps); the IR maps stop, since the timer gives
   `u_cluster_east0` 30.457 mW against the 30 mW of its view. Its release
   run, hand-off and boundary comparison did not run.
 - `quad_eco_route`: the mends after routing move a slew miss round one
