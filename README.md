@@ -38,9 +38,9 @@ and its release run) gives the quadrant SIGNOFF FAIL in one group,
 electrical: one pin, `wire723/A`, has 306.7 ps of slew at SS against the
 SDC's 288 ps bar (the cells' own limit is 320 ps). Slack (setup +17.4 ps
 at SS, hold +1.07 ps at FF), clocks, DRC, LVS, routing, IR, gate-level
-simulation, bench, coverage and mutants pass there (28 groups). The routed netlist
-also fails `make upf-check`: 62 east output bits reach top-level buffers
-in VDD rows (runs/defect_mends.rst). `make signoff` here does not
+simulation, bench, coverage and mutants pass there (28 groups). The
+routed netlist also fails `make upf-check`: 62 east output bits reach
+top-level buffers in VDD rows (runs/defect_mends.rst). `make signoff` here does not
 rebuild release 1.3: check out 407f83b for that. Every figure in the
 table below is release 1.3's.
 
@@ -180,9 +180,9 @@ Open: signoff/pending holds five rows of the project's own
 - `quad_mends_signoff`: the quadrant with the mended RTL and UPF is not
   signed off. Run 54 fails electrical at one pin and passes the other
   28 groups, DRC included (runs/signoff_mnr_quad_run54.txt). Of the
-  project's scripts, scan shift, reset and power cycle pass on it; flat timing fails its 5
-  ps hold band (+1.1 ps at FF), as does the figures script's (+1.07
-  ps); the IR maps stop, since the timer gives
+  project's scripts, scan shift, reset and power cycle pass on it; flat
+  timing fails its 5 ps hold band (+1.1 ps at FF), as does the figures
+  script's (+1.07 ps); the IR maps stop, since the timer gives
   `u_cluster_east0` 30.457 mW against the 30 mW of its view. Its release
   run, hand-off and boundary comparison did not run.
 - `quad_eco_route`: the mends after routing move a slew miss round one
