@@ -196,6 +196,12 @@ before routing so that every one of its nets stays under the bar, rather
 than mending one net after the route. It was not tried, since a build of
 the quadrant from placement takes about 3.5 hours on this machine.
 
+The worst hold at FF, +1.07 ps in every mode, is the scan path from
+``u_clock_reset.core_reset`` into ``u_sequencer.west_issue/SI``, the
+register that the ECO stage clocks later on purpose. Its clock pin also
+reads 59.75 ps of slew at TT, under the 60 ps limit, and the split stage
+leaves it.
+
 UPF against the routed netlist
 ------------------------------
 
