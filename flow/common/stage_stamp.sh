@@ -23,7 +23,12 @@ current=$(cat "$@" | sha256sum | cut -d' ' -f1)
 
 if [[ -f "$stamp" && "$(cat "$stamp")" == "$current" ]]; then
     shopt -s nullglob
-    for file in "$results"/${stage}_* "$logs"/${stage}_*; do
+    # ORFS remakes clock_period.txt from a newer SDC, and synthesis with it.
+    extra=()
+    if [[ $stage == 1 ]]; then
+        extra=("$results"/clock_period.txt)
+    fi
+    for file in "${extra[@]}" "$results"/${stage}_* "$logs"/${stage}_*; do
         touch "$file"
     done
     exit 0
