@@ -1163,8 +1163,9 @@ of setup and 4 ps of hold, sign-off read 3 to 4 ps more setup and 2.1 to
 repair may not take setup under 5 ps. The trim after it keeps every hold
 path group at 7.5 ps or its start and every setup group at 6 ps or its
 start, less 0.5 ps, raises clk_core to clk_axi crossings under 7.5 ps of
-hold, and swaps setup paths under 8 ps at SS to LVT only where hold stays
-at 7.5 ps. Repair aims 10% under the 288 ps slew limit. An endpoint that
+hold, moves the launch register of the worst hold path under 7.5 ps to
+RVT where its setup at SS has 20 ps to spare, and swaps setup paths under
+8 ps at SS to LVT only where hold stays at 7.5 ps. Repair aims 10% under the 288 ps slew limit. An endpoint that
 the hold repair leaves under its margin while its setup has room gets a
 buffer at its driver. No full sign-off has shown the bands yet
 (signoff/pending).

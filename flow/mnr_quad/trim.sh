@@ -108,7 +108,7 @@ grep '^trim_apply:' "$work/apply.log"
 measure_corners "$work/trimmed.odb" after 0
 
 # ---------------------------------------------------------------------------
-# Hold of the clk_core to clk_axi crossings
+# Hold of the clk_core to clk_axi crossings and of single registers
 # ---------------------------------------------------------------------------
 # The ECO stage leaves these crossings out of its two-corner hold repair,
 # since a generated clock's latency mixes the corners there. On run 39 one
@@ -120,11 +120,39 @@ measure_corners "$work/trimmed.odb" after 0
 # falls under TRIM_CROSSING_KEEP ps at any corner (the 5 ps guard band
 # and 2 ps between machines, doc/specification.rst, section 9.6), its two
 # registers, if LVT, become RVT, and the corners are measured again.
+#
+# The worst hold of any other path gets the same treatment at its launch
+# register alone, where that register's worst setup path at SS has
+# TRIM_REGISTER_ROOM ps to spare (a register with no path in the measure's
+# window of 150 ps has more). On run 55 the ECO stage's estimate left
+# u_distributor.config_data_east[31] into E0's config_data[31] over its
+# 10 ps margin, and the extracted route read +1.11 ps at FF after the
+# trim; with the register on its RVT twin the same database read +8.63 ps,
+# and its setup into E0 stayed at +108.8 ps at SS. Three rounds at most.
 crossing_keep=${TRIM_CROSSING_KEEP:-7.5}
-crossing_regs=$(awk -F'\t' -v keep="$crossing_keep" '$1 == "slack" && $2 == "core_axi_hold" && $3 < keep {
-        for (i = 4; i <= 5; i++) { name = $i; sub(/\/[^\/]*$/, "", name); print name }
-    }' "$work"/after_{SS,FF,TT}.tsv | sort -u)
-if [[ -n $crossing_regs ]]; then
+register_room=${TRIM_REGISTER_ROOM:-20}
+for round in 1 2 3; do
+    crossing_regs=$(awk -F'\t' -v keep="$crossing_keep" -v room="$register_room" '
+        FILENAME ~ /after_SS/ && $1 == "end" && $2 == "max" && $6 ~ /\// {
+            name = $6; sub(/\/[^\/]*$/, "", name)
+            if (!(name in setup) || $3 + 0 < setup[name]) { setup[name] = $3 + 0 }
+        }
+        $1 == "slack" && $2 == "core_axi_hold" && $3 < keep {
+            for (i = 4; i <= 5; i++) { name = $i; sub(/\/[^\/]*$/, "", name); crossing[name] = 1 }
+        }
+        $1 == "slack" && $2 == "hold" && $3 < keep && $4 ~ /\// {
+            name = $4; sub(/\/[^\/]*$/, "", name); single[name] = 1
+        }
+        END {
+            for (name in crossing) { print name }
+            for (name in single) {
+                if (!(name in setup) || setup[name] >= room) { print name }
+                else { printf "trim: %s keeps its flavour, setup at SS %s ps\n", name, setup[name] > "/dev/stderr" }
+            }
+        }' "$work"/after_{SS,FF,TT}.tsv | sort -u)
+    if [[ -z $crossing_regs ]]; then
+        break
+    fi
     {
         echo "read_db $work/trimmed.odb"
         echo "set names {}"
@@ -133,13 +161,16 @@ if [[ -n $crossing_regs ]]; then
         done <<< "$crossing_regs"
         cat "$here/trim_crossing.tcl"
     } > "$work/crossing.tcl"
-    session "$work/crossing.log" "$work/crossing.tcl"
-    awk -F'\t' '$1 == "crossing" { print $2 "\t" $3 "\tcrossing_hold" }' "$work/crossing.log" >> "$work/swaps.tsv"
-    echo "trim: $(grep -c crossing_hold "$work/swaps.tsv" || true) crossing registers to RVT"
+    session "$work/crossing_$round.log" "$work/crossing.tcl"
+    if ! grep -q '^crossing' "$work/crossing_$round.log"; then
+        break
+    fi
+    awk -F'\t' '$1 == "crossing" { print $2 "\t" $3 "\tcrossing_hold" }' "$work/crossing_$round.log" >> "$work/swaps.tsv"
+    echo "trim: round $round, $(grep -c crossing_hold "$work/swaps.tsv" || true) registers to RVT"
     TRIM_SWAPS=$work/swaps.tsv session "$work/apply.log" "$work/apply.tcl"
     grep '^trim_apply:' "$work/apply.log"
     measure_corners "$work/trimmed.odb" after 0
-fi
+done
 
 # ---------------------------------------------------------------------------
 # Setup of paths through hold buffers

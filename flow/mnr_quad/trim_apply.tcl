@@ -63,8 +63,8 @@ foreach line $lines {
     utl::error FLW 962 "trim_apply: no instance $pad"
   }
   if {$reason eq "crossing_hold"} {
-    # A register of a clk_core to clk_axi crossing, to its RVT twin
-    # (trim.sh, after the pad trim)
+    # A register on a short hold path, to its RVT twin (trim.sh, after
+    # the pad trim)
     if {![[$inst getMaster] isSequential] || ![string match *_ASAP7_75t_R $name]} {
       utl::error FLW 967 "trim_apply: $pad is no register, or $name no RVT cell"
     }

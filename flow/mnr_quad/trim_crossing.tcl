@@ -1,5 +1,5 @@
 # ===========================================================================
-# trim_crossing.tcl   RVT twins of the registers of a failing crossing
+# trim_crossing.tcl   RVT twins of registers on short hold paths
 # ===========================================================================
 # trim.sh writes the list "names" ahead of this file. Each LVT register in
 # it gets a line "crossing <instance> <RVT master>"; trim_apply.tcl checks
