@@ -1162,7 +1162,9 @@ of setup and 4 ps of hold, sign-off read 3 to 4 ps more setup and 2.1 to
 10 ps (5 ps, the error and the spread) and setup to 5 ps, and its hold
 repair may not take setup under 5 ps. The trim after it keeps every hold
 path group at 7.5 ps or its start and every setup group at 6 ps or its
-start, less 0.5 ps, raises clk_core to clk_axi crossings under 7.5 ps of
+start, less 0.5 ps, gives the capture tile of an east tile-to-tile link
+under 7.5 ps of hold one more LVT pad at a time (those nets take no
+buffer), raises clk_core to clk_axi crossings under 7.5 ps of
 hold, moves the launch register of the worst hold path under 7.5 ps to
 RVT where its setup at SS has 20 ps to spare, and swaps setup paths under
 8 ps at SS to LVT only where hold stays at 7.5 ps. Repair aims 10% under the 288 ps slew limit. An endpoint that

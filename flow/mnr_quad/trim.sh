@@ -88,7 +88,7 @@ measure_corners "$odb" before 1
 # Choice
 # ---------------------------------------------------------------------------
 tclsh "$here/trim_decide.tcl" "$work/before_SS.tsv" "$work/before_FF.tsv" "$work/swaps.tsv" > "$work/decide.log"
-grep -E '^trim_decide: ([0-9]+ rounds|SS|FF|[0-9]+ pads)' "$work/decide.log"
+grep -E '^trim_decide: ([0-9]+ rounds|link hold|SS|FF|[0-9]+ pads)' "$work/decide.log"
 
 # ---------------------------------------------------------------------------
 # Swaps on a copy

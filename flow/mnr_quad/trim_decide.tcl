@@ -375,6 +375,46 @@ for {set round 0} {$round < 2000} {incr round} {
   set current $best_result
 }
 
+# Links between east tiles
+# The nets between two east tiles carry no buffer (east_hops.tcl), so a
+# link short of the hold keep can only gain by a clock. The capture tile's
+# own leaf chain takes one more LVT pad at a time while the link stays
+# under the keep and no other group breaks.
+proc link_hold {state} {
+  set worst 1e9
+  set capture_chain ""
+  dict for {pair figures} $::pairs {
+    lassign $pair corner side launch capture
+    if {$side ne "min" || ![string match clock_leaf_u_tile_e* $launch] || ![string match clock_leaf_u_tile_e* $capture]} {
+      continue
+    }
+    set value [expr {[dict get $figures worst] - [key_shift $state $capture $corner] + [key_shift $state $launch $corner]}]
+    if {$value < $worst} {
+      set worst $value
+      set capture_chain [lindex [split $capture ,] 0]
+    }
+  }
+  list $worst $capture_chain
+}
+for {set step 0} {$step < 10} {incr step} {
+  lassign [link_hold $state] link_worst chain
+  if {$link_worst >= $hold_keep || $chain eq ""} {
+    break
+  }
+  if {[dict get $state $chain] >= [llength [dict get $free_pads $chain]]} {
+    break
+  }
+  set trial $state
+  dict incr trial $chain
+  set result [evaluate $trial]
+  if {[dict get $result broken] > 0 || [lindex [link_hold $trial] 0] <= $link_worst} {
+    break
+  }
+  set state $trial
+  set current $result
+  puts [format "trim_decide: link hold %.1f ps, one more pad on %s" $link_worst $chain]
+}
+
 # ---------------------------------------------------------------------------
 # Swap list
 # ---------------------------------------------------------------------------
