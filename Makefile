@@ -54,7 +54,6 @@ tile-stamps:
 	@$(TILE_STAMP) 3 flow/common/scan_stitch.tcl flow/common/connect_supplies.tcl
 	@$(TILE_STAMP) 4 flow/common/pre_cts.tcl flow/common/post_cts.tcl
 	@$(TILE_STAMP) 5 flow/mnr_tile/config.mk
-	@$(TILE_STAMP) 6 flow/mnr_tile/config.mk
 
 tile-synth: tile-stamps
 	$(TILE_FLOW) synth
@@ -71,7 +70,15 @@ tile-cts: tile-stamps
 tile-route: tile-stamps
 	$(TILE_FLOW) route
 
+# After routing, eco.sh raises hold at FF on the flow's routed database
+# (5_3_fillcell.odb) by register flavour and writes 5_route.odb, which the
+# finish step reads.
 tile: tile-stamps
+	$(TILE_FLOW) route
+	flow/mnr_tile/eco.sh $(TILE_WORK)/eco \
+	    $(TILE_WORK)/results/asap7/mnr_tile/base/5_3_fillcell.odb $(TILE_WORK)/results/asap7/mnr_tile/base/5_route.odb
+	@$(TILE_STAMP) 6 flow/mnr_tile/config.mk flow/mnr_tile/eco.sh flow/mnr_tile/eco_hold.tcl \
+	    $(TILE_WORK)/results/asap7/mnr_tile/base/5_route.odb
 	$(TILE_FLOW) finish
 
 # Views for the quadrant. From the routed tile, timing_views.py characterizes

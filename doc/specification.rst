@@ -1012,9 +1012,11 @@ not checked.
 Setup is checked at SS, 0.63 V, 100 C, and hold at SS and at FF, and repair
 runs at both corners. Clock uncertainty is 30 ps for setup and 10 ps for hold.
 On-chip variation is 5%, early and late, on cells and nets. The tile is
-repaired to 10 ps of setup and 8 ps of hold margin, and the hold margin covers
-the few picoseconds by which flat timing of the quadrant reads a tile path
-worse than the tile alone.
+repaired to 10 ps of setup and 8 ps of hold margin on placement estimates.
+After routing, every register that launches a path under 10 ps of hold at
+FF takes its RVT twin, where its setup at SS has room
+(flow/mnr_tile/eco_hold.tcl), since flat timing of the quadrant reads the
+east tiles' own paths up to 0.6 ps worse than the tile alone.
 
 fakeram7_256x32 and the cluster views have one timing view for every corner.
 Their instances carry a derate of 10% instead, and timing figures through them
@@ -1155,22 +1157,21 @@ over the quadrant, is distributed by a planned buffer tree
 sign-off's figures by scripts/figures and in flat timing by
 scripts/flat_timing.
 
-The repairs after routing judge the nets they change on estimated wires,
-and the figures they end on differ from sign-off's. With a repair to 5 ps
-of setup and 4 ps of hold, sign-off read 3 to 4 ps more setup and 2.1 to
-2.4 ps less hold (runs 47 and 48). The ECO stage therefore repairs hold to
-10 ps (5 ps, the error and the spread) and setup to 5 ps, and its hold
-repair may not take setup under 5 ps. The trim after it keeps every hold
-path group at 7.5 ps or its start and every setup group at 6 ps or its
-start, less 0.5 ps, gives the capture tile of an east tile-to-tile link
-under 7.5 ps of hold one more LVT pad at a time (those nets take no
-buffer), raises clk_core to clk_axi crossings under 7.5 ps of
-hold, moves the launch register of the worst hold path under 7.5 ps to
-RVT where its setup at SS has 20 ps to spare, and swaps setup paths under
-8 ps at SS to LVT only where hold stays at 7.5 ps. Repair aims 10% under the 288 ps slew limit. An endpoint that
-the hold repair leaves under its margin while its setup has room gets a
-buffer at its driver. No full sign-off has shown the bands yet
-(signoff/pending).
+The repairs after routing judge the nets they change on estimated wires, and
+the figures they end on differ from sign-off's. With a repair to 5 ps of
+setup and 4 ps of hold, sign-off read 3 to 4 ps more setup and 2.1 to 2.4 ps
+less hold (runs 47 and 48). The ECO stage therefore repairs hold to 10 ps (5
+ps, the error and the spread) and setup to 5 ps, and its hold repair may not
+take setup under 5 ps. The trim after it keeps every hold path group at 7.5
+ps or its start and every setup group at 6 ps or its start, less 0.5 ps,
+gives the capture tile of an east tile-to-tile link under 7.5 ps of hold one
+more LVT pad at a time (those nets take no buffer), raises clk_core to
+clk_axi crossings under 7.5 ps of hold, moves the launch register of the
+worst hold path under 7.5 ps to RVT where its setup at SS has 20 ps to
+spare, and swaps setup paths under 8 ps at SS to LVT only where hold stays
+at 7.5 ps. Repair aims 10% under the 288 ps slew limit. An endpoint that the
+hold repair leaves under its margin while its setup has room gets a buffer
+at its driver. No full sign-off has shown the bands yet (signoff/pending).
 
 10. Verification
 ================
