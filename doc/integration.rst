@@ -485,10 +485,11 @@ while the east column waits to join, a core reset during an image access
 that has reached the RAMs, and a reload beside an image access that the
 slave has taken), and its UPF names clamp_n as the isolation signal of
 every east output. The mended RTL and UPF are in the repository, and the
-quadrant built from them (run 54, on the flow of the guard bands of the
-specification, section 9.6) is not signed off, since one pin exceeds the
-288 ps slew bar, and its routed netlist has 62 east output bits that
-reach buffers in VDD rows before a clamp, so no hand-off of it exists. signoff/pending lists what is open. Figures through the image RAM and the clusters rest on their
+quadrant built from them (run 56) gives SIGNOFF PASS in all three modes,
+with every east output bit through exactly one clamp in its routed
+netlist. It is not declared a release, since its flat timing misses the
+project's 5 ps hold band inside the tiles and the boundary comparison
+fails (signoff/pending). Figures through the image RAM and the clusters rest on their
 typical-only views and are estimates. The quadrant's routed database passes
 through an ECO stage (useful skew at register groups, slew, setup and hold
 repair), a detour stage, a split stage and a trim (clock pads and path buffers to LVT)

@@ -1171,7 +1171,8 @@ worst hold path under 7.5 ps to RVT where its setup at SS has 20 ps to
 spare, and swaps setup paths under 8 ps at SS to LVT only where hold stays
 at 7.5 ps. Repair aims 10% under the 288 ps slew limit. An endpoint that the
 hold repair leaves under its margin while its setup has room gets a buffer
-at its driver. No full sign-off has shown the bands yet (signoff/pending).
+at its driver. Sign-off of run 56 meets both slack bands, and its flat
+timing misses the hold band inside the tiles (signoff/pending).
 
 10. Verification
 ================

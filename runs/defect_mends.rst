@@ -352,7 +352,150 @@ IR, bench, coverage and mutants. The failures are:
 The project's scripts on run 55: scan shift, four-state reset, power
 cycle and the IR maps pass (VDD 1.341%, VDD_SW 1.350%, VSS 1.037% at
 peak before the tile's own drop); flat timing gives setup +27 ps at SS and
-hold +3.1 ps at FF (``u_distributor.config_data_east[31]`` into E0's
-table), under its 5 ps hold band; ``make upf-check --netlist`` fails as
+hold +3.1 ps at FF, under its 5 ps hold band, on a scan hop inside
+tile E0 (``west_reg[14]`` into a table register's scan input; the config
+path from ``u_distributor.config_data_east[31]`` into E0 read +6.2 ps
+there); ``make upf-check --netlist`` fails as
 above. The release run, ``make handoff`` and ``make boundary-compare``
 did not run, and runs/signoff.csv keeps release 1.3's figures.
+
+Run 56: the mended floorplan and two trim steps
+-----------------------------------------------
+
+Run 56 is run 55's build carried on at commit c0c6f12, on the same
+machine and run 48's tile. It holds commits af21402 (the seven-row stacks
+with their M6 fill) and 0593171 (no repair between an east output and its
+clamp), and two new steps of the trim. The quadrant's synthesis ran again
+because a fresh checkout dates the SDC after the kept clock_period.txt;
+its netlist and floorplan came out equal to the kept ones, and commit
+3567731 now keeps that file with stage 1. Every stage from the power grid
+on differs from run 55 (runs/stage_digests_run56.tsv).
+
+The trim's two steps follow from run 55's figures. Sign-off's worst hold
+there, +1.11 ps at FF, was ``u_distributor.config_data_east[31]`` into
+E0's ``config_data[31]``, which the ECO stage's estimate had left over its
+10 ps margin, and the next, +5.0 ps, the links from E1 into E0, whose nets
+take no buffer. Run 55's trimmed database, timed again by the trim's own
+measure, gave:
+
+===========================================  =========  ====================
+Change on run 55's trimmed database           Corner     Figure (ps)
+===========================================  =========  ====================
+none                                          FF hold    +1.11 (config), +4.97 (E1 to E0)
+config register to its RVT twin               FF hold    +8.63 (config), +4.97
+and two more LVT pads on E0's leaf chain      FF hold    +12.47, +8.81
+the same                                      SS setup   +14.17 (scan_in_east[6] into E0)
+===========================================  =========  ====================
+
+The trim now gives the capture tile of an east tile-to-tile link under
+7.5 ps of hold one more LVT pad at a time (c0c6f12), and moves the launch
+register of the worst hold path under 7.5 ps to RVT where its setup at SS
+has 20 ps to spare, for three rounds (4269f2f).
+
+Run 56's stages::
+
+  eco_repair: before, setup -62.27 ps, hold -17.76 ps
+  eco_repair: after the hold repair (changed nets estimated), setup 5.03 ps, hold 4.42 ps
+  eco_repair: 543 nets to route again
+  [INFO DRT-0199]   Number of violations = 1095.   (then 117, 103, 9, 0)
+  eco_detour: wire642 legalized at (102.2, 473.3)
+  eco_detour: wire632 legalized at (102.2, 472.8)
+  split: 1 buffers added
+  trim_decide: link hold 4.2 ps, one more pad on clock_leaf_u_tile_e0
+  trim_decide: link hold 6.0 ps, one more pad on clock_leaf_u_tile_e0
+  trim: round 3, 3 registers to RVT
+
+The three registers are ``u_image_ram.image_read_data[27]`` and ``[30]``
+(scan hops inside the south band) and ``u_distributor.config_data_east[31]``.
+The trim's summary, one corner a session on the extraction of the routed
+database in functional mode:
+
+==========================  ======  =======  =======
+Figure (ps)                 Corner  Before   After
+==========================  ======  =======  =======
+Port skew clk_core          SS        55.95    39.50
+Port skew clk_core          FF        30.52    27.23
+Worst setup                 SS        -8.16    13.04
+Worst hold                  SS         2.57    13.56
+Worst hold                  FF         0.26     7.15
+Worst hold                  TT         9.94    14.13
+Hold clk_core to clk_axi    FF         5.63     8.12
+==========================  ======  =======  =======
+
+``make upf-check`` on the routed netlist now passes: the 200 east output
+bits that enter PD_TOP each reach exactly one clamp of their strategy,
+and the 96 east scan hop repeaters stand in PD_EAST.
+
+Sign-off of run 56 (``signoff run`` at commit c0c6f12) gives SIGNOFF
+PASS, 29 groups, with DRC, LVS, IR, bench, gate-level simulation,
+coverage and mutants among them (runs/signoff_mnr_quad_run56.txt)::
+
+  PASS  drc          3 of 3 items passed, 3838 s
+  SIGNOFF PASS mnr_quad: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================  =================  =================
+Figure                              Run 55             Run 56
+==================================  =================  =================
+Setup, SS, every mode               +24.5 ps           +13.0 ps
+Hold, FF, every mode                +1.11 ps           +7.15 ps
+Port skew clk_core, SS              27.5 ps            39.5 ps
+Worst slew (SS, ``_5723_/A1``)      271.6 ps           270 ps
+drc                                 220 M6.AUX.3       pass
+gatesim                             fail (bench)       pass
+``make upf-check`` (netlist)        13 bits fail       pass
+==================================  =================  =================
+
+The setup figure fell mainly with the two pads on E0's leaf, which clock
+E0 earlier and so shorten the paths from the scan inputs into it
+(``scan_in_east[6]`` sets the worst setup at SS; on run 55's database the
+pads took it from +24.5 to +14.2 ps). It stays over the 5 ps band.
+
+The project's scripts on run 56: scan shift, four-state reset, power
+cycle, IR maps (VDD 2.063%, VDD_SW 2.075%, VSS 1.683% at 1.25 times peak
+with the tile's drop) and figures pass, and so does ``make upf-check
+--netlist``. Flat timing of the routed pair has no negative slack (setup
++13 ps at SS, hold +3.1 ps at FF) and fails its 5 ps hold band on paths
+inside the tiles::
+
+  copy       setup inside  setup boundary  hold inside  hold boundary
+  u_tile_w0        +0.060          +0.065       +0.005         +0.016
+  u_tile_e0        +0.032          +0.032       +0.003         +0.015
+  u_tile_e3        +0.060          +0.076       +0.003         +0.025
+  fail: functional/fast: hold WNS +0.0031 ns, under the 0.005 ns guard band
+
+The worst is the same scan hop inside E0 as on run 55; the tile alone
+signed off at +3.63 ps on it (run 48), and the east tiles, whose clock
+pins see edges of 55 to 79 ps, read it 0.6 ps worse. ``make
+boundary-compare`` fails 116 checks, each with the view pessimistic: the
+link pin groups by 193 to 210 ps (the view's arcs cover the bypass path,
+which the quadrant ties off) and the config, sync and scan groups by 5.0
+to 10.2 ps.
+
+Tile hold after routing
+-----------------------
+
+The tile's flow now ends its route with ``flow/mnr_tile/eco.sh`` (commit
+ed30d44). Hold buffers were tried first on a copy of run 48's routed
+tile: the repair put 106 BUFx2 on the paths under 10 ps at FF, and their
+incremental route, at four threads, did not converge::
+
+  eco_hold: 106 cells added
+  [INFO DRT-0199]   Number of violations = 1125.
+      Completing 60% with 1036 violations.      (second pass, 40 min in)
+
+The run was stopped. Nearly every such path is a scan hop straight from
+one register's output into the next one's scan input, so the script now
+gives the launch register its RVT twin instead, which keeps every wire,
+where the register's setup at SS keeps 30 ps (15 ps into it). On run
+48's tile::
+
+  eco_hold: before, setup 6.25 ps at SS, hold 3.63 ps at FF
+  eco_hold: 105 registers to RVT, 0 kept, setup 6.25 ps at SS, hold 6.09 ps at FF, 10.01 ps between registers
+
+The remaining +6.09 ps is ``scan_in[0]`` into ``west_reg[0]``'s scan
+input, a port path that the quadrant's own repair sees with its real
+driver. ``make tile`` and ``make tile-views`` ran with the script in a
+separate build folder: the tile's LEF is unchanged and all three Liberty
+views change, so the quadrant must be built again from synthesis on
+them. That build, and sign-off of the new tile, did not run in this
+session.

@@ -14,7 +14,7 @@ cluster black boxes and five image RAMs. doc/specification.rst is the
 specification, doc/interface.rst fixes every port and register, and
 doc/design_review.rst lists the faults found in the plan and their tests.
 
-![Routed quadrant (run 55, with the mended RTL and the VDD_SW rows in the channel east of the east tiles): five macro columns with the tiles' M7 straps and the clusters' M7 pins, the south band with the image RAMs and the top logic, the VDD_SW region (blue) with its blocked row gaps (red)](runs/quad_routed.png)
+![Routed quadrant (run 56, with the mended RTL and the VDD_SW rows in the channel east of the east tiles): five macro columns with the tiles' M7 straps and the clusters' M7 pins, the south band with the image RAMs and the top logic, the VDD_SW region (blue) with its blocked row gaps (red)](runs/quad_routed.png)
 
 The routed tile (M3 to M6) is in runs/tile_routed.png; drawn again from run
 44's tile database, it is the same picture, byte for byte, as run 22's. Both
@@ -23,33 +23,35 @@ the databases.
 
 ## Targets and results
 
-Release 1.3 is declared at commit 407f83b (runs/release_1_3.rst) and is
-the signed-off design, but its quadrant RTL gets four collisions wrong
-(a LOAD of an east tile in the join window, a core reset during an image
-access that has reached the RAMs or waits at their port, a reload beside
-an image access that the slave holds) and its UPF names the wrong
-isolation signal. This commit holds the mended RTL (commits 3bea153 and
-2b96358), the UPF (commit 05952a0) with the UPF of the routed netlist
-(power/mnr_quad_layout.upf), and a floorplan with VDD_SW rows in the
-channel east of the east tiles for the east scan hops' repeaters. The
-quadrant's flow aims at guard bands over the locked limits
-(doc/specification.rst, section 9.6: at least 5 ps of setup at SS and of
-hold at FF in every mode, slew at most 288 ps). The quadrant built from
-them is not signed off. Its latest build (run 55, commit 101e784, on run
-52's tile, which equals run 48's in every stage file) gives SIGNOFF FAIL
-in drc (220 M6.AUX.3 markers on the via stacks that the flow copied into
-the east channel) and gatesim (a fault of the bench's new sweep, since
-mended). Electrical (271.6 ps at worst), slack (setup +24.5 ps at SS,
-hold +1.11 ps at FF), clocks, LVS, routing, IR, bench, coverage and
-mutants pass there (27 groups; runs/signoff_mnr_quad_run55.txt). The
-routed netlist fails `make upf-check` on 13 bits of E3's west_out behind
-hold buffers. Commits 0593171 (no repair between an east output and its
-clamp) and af21402 (the stacks copied whole) mend the flow for both and
-have not been built. `make signoff` here does not rebuild release 1.3:
-check out 407f83b for that. Every figure in the table below is release
-1.3's.
+Release 1.3 is declared at commit 407f83b (runs/release_1_3.rst), but
+its quadrant RTL gets four collisions wrong (a LOAD of an east tile in
+the join window, a core reset during an image access that has reached the
+RAMs or waits at their port, a reload beside an image access that the
+slave holds) and its UPF names the wrong isolation signal. This commit
+holds the mended RTL (commits 3bea153 and 2b96358), the UPF (commit
+05952a0) with the UPF of the routed netlist (power/mnr_quad_layout.upf),
+and a floorplan with VDD_SW rows in the channel east of the east tiles
+for the east scan hops' repeaters.
 
-The
+The quadrant built from them at commit c0c6f12 (run 56, on run 48's
+tile) gives SIGNOFF PASS in all three modes, 29 groups
+(runs/signoff_mnr_quad_run56.txt): setup +13.0 ps at SS and hold +7.2 ps
+at FF in every mode, slew 270 ps at worst. Its routed netlist passes
+`make upf-check`, and the project's scan shift, four-state reset, power
+cycle and IR map scripts pass on it (VDD 2.06%, VDD_SW 2.08%, VSS 1.68%
+at 1.25 times peak with the tile's own drop, against 3%). Flat timing of the routed pair (setup
++13 ps at SS, no negative slack) misses the project's own 5 ps hold band
+(doc/specification.rst, section 9.6) inside the tiles, +3.1 ps at FF on
+a scan hop in E0, and `make boundary-compare` fails 116 checks, every one
+with the tile's view more pessimistic than flat timing. Both stay open
+(signoff/pending), so run 56 is not declared a release, and no release
+run was made. Commit ed30d44 raises the tile's own hold by RVT swaps
+after routing; it changes the tile's views, and the quadrant has not been
+built on them. `make signoff` here builds that tile, and the quadrant on
+it; check out 407f83b to rebuild release 1.3. Every figure in the table
+below is release 1.3's (run 48) unless its row names another run.
+
+In release 1.3 the
 tile's Liberty views, characterized from its routed netlist
 (scripts/views/timing_views.py), now also cover the slow data edges (up to
 about 340 ps) and the clock pin edges (55 to 79 ps at FF behind the east
@@ -133,9 +135,13 @@ Closed:
   bits that enter PD_TOP (doc/integration.rst, section 7), and the UPF of
   the routed netlist, which adds the east scan hops' VDD_SW repeaters to
   PD_EAST. `make upf-check` compares the first with the RTL (200 of 200
-  bits) and, in `make own-checks`, the second with the routed netlist,
-  where it fails (below); `make upf-selftest` shows it failing on six bad
-  files.
+  bits) and, in `make own-checks`, the second with the routed netlist
+  (run 56: 200 of 200 bits, each through exactly one clamp); `make
+  upf-selftest` shows it failing on six bad files.
+- The quadrant with these mends, signed off in all three modes: SIGNOFF
+  PASS on run 56 (commit c0c6f12, run 48's tile), with the project's scan
+  shift, four-state reset, power cycle, IR map and UPF scripts passing on
+  it (runs/defect_mends.rst).
 - No script or patch of an earlier ECO stands outside the build: the ECO,
   detour, split and trim stages of flow/mnr_quad run in every build of
   the quadrant.
@@ -168,8 +174,10 @@ Closed:
   still near it to LVT; a split stage (flow/mnr_quad/split.sh) adds a
   clock buffer beside registers whose clock pins exceed 60 ps at TT and
   a buffer on a data net still near the bar; the trim
-  (flow/mnr_quad/trim.sh) swaps clock pads to LVT for port skew, moves the
-  registers of a failing clk_core to clk_axi hold crossing to RVT, and
+  (flow/mnr_quad/trim.sh) swaps clock pads to LVT for port skew, gives
+  the capture tile of a short east tile-to-tile link more LVT pads, moves
+  the registers of a failing clk_core to clk_axi hold crossing and the
+  launch register of the worst short hold path to RVT, and
   swaps RVT buffers on paths short of setup at the slow corner to LVT where
   hold stays met.
 - `make handoff` builds the hand-off of both levels with a manifest (run 48:
@@ -184,37 +192,24 @@ Closed:
   quadrant's timing by the views agrees with flat timing within 5 ps in all
   120 path checks.
 
-Open: signoff/pending holds five rows of the project's own
+Open: signoff/pending holds three rows of the project's own
 (runs/defect_mends.rst, runs/guard_bands.rst).
-- `quad_mends_signoff`: the quadrant with the mended RTL and UPF is not
-  signed off. Run 55 fails drc (220 M6.AUX.3 markers on the east
-  channel's copied via stacks, mended by af21402, unbuilt) and gatesim (a
-  bench fault, mended; bench and gate-level simulation then pass on run
-  55's netlists) and passes the other 27 groups. Of the project's scripts,
-  scan shift, reset, power cycle and the IR maps pass on it, and flat
-  timing fails its 5 ps hold band (+3.1 ps at FF). Its release run,
-  hand-off and boundary comparison did not run.
+- `guard_bands`: flat timing of run 56 reads hold +3.1 ps at FF inside
+  tile E0 (a scan hop from west_reg[14] into a table register), +3 to +4
+  ps inside E1 to E3 and +5 ps inside the west tiles, under the 5 ps band;
+  through the tiles' boundaries it reads +14 ps. The tile alone signs off
+  at +3.63 ps. Commit ed30d44 swaps 105 of the tile's launch registers to
+  RVT after routing (register-to-register hold +10.01 ps on run 48's tile,
+  setup unchanged); the quadrant has not been built on the new views.
+- `boundary_compare`: on run 56, 116 checks are beyond 5 ps, every one
+  with the view more pessimistic than flat timing: the link pin groups by
+  193 to 210 ps, since the tile's view covers the bypass path that the
+  quadrant ties off, and the config, sync and scan groups by 5.0 to 10.2 ps.
 - `quad_eco_route`: the mends after routing moved a slew miss round one
   group of repeater chains where it turns into the channel at x = 102 um
-  in runs 51, 53 and 54. Run 55 passes electrical (271.6 ps at worst),
-  though its detour again moved two of the group's buffers to that corner.
+  in runs 51, 53 and 54. Runs 55 and 56 pass electrical (270 ps at worst),
+  though the detour again moved two of the group's buffers to that corner.
   The group's repeaters are still not placed before the route.
-- `guard_bands`: run 55 meets the setup band (+24.5 ps at SS) and misses
-  the hold band (+1.11 ps at FF by sign-off, +3.1 ps by flat timing). The
-  links from E1 into E0 now carry no hold buffer and read +3.94 ps at FF
-  in the ECO stage.
-- `upf_netlist`: run 55's routed netlist fails `make upf-check` on 13
-  bits: the global-route stage put hold buffers between E3's west_out and
-  its clamps, in VDD rows. The 62 bits of runs 53 and 54 are gone, and the
-  check now follows the netlist's names for the row enables. Commit
-  0593171 keeps every east output that ends at clamps from repair and has
-  not been built.
-- `boundary_compare`: with every tile pin group compared, 210 checks on run
-  49's quadrant before its ECO (wires estimated) are beyond 5 ps, the
-  largest on the link inputs, where the tile's view covers the bypassed
-  path that the quadrant ties off (365 to 405 ps pessimistic by view). Both
-  self-test cases are now caught, so `boundary_compare_selftest` has left
-  the list.
 
 Weaknesses of release 1.3 that remain, with their figures: the quadrant's
 hold margin at the fast corner is 1.7 ps (an AXI write address input) and
@@ -225,6 +220,13 @@ between machines in runs/repeatability.rst is not explained. The RAM and
 cluster views are typical-only, so every figure through them is an
 estimate. Release 1.3 also carries the three collision faults and the UPF
 fault that this commit mends (runs/defect_mends.rst).
+
+Weaknesses of run 56, with their figures: sign-off's hold at FF, +7.2 ps,
+stands 2.2 ps over the band, and its port skew at SS, 39.5 ps, 7.7 ps
+under the 47.15 ps limit (run 55: 27.5 ps); the east links from E1 into
+E0 take no buffer, and their hold rests on two more LVT pads on E0's
+clock leaf, chosen from the trim's model; the trim's register step acts
+on the single worst hold path of each round only.
 
 The sweep of a core reset around an image access that waits behind a
 LOAD fails on the RTL before commit 2b96358 only at an odd SLOTS, which
