@@ -73,4 +73,4 @@ The runs are listed below.
    "53", "quad", "run 52's build carried on at commit 2832645: ECO stage reused, detour driver step ends with exit, detour on 14 threads", "GDS and sign-off run, SIGNOFF FAIL: electrical (wire728/A 294.4 ps at SS against 288, after the detour's route took its net round the moved buffers) and clocks (seven register clock pins 75.8 ps at TT against 60); slack, DRC, LVS, routing, IR, gate level, bench and mutants pass; flat timing misses the 5 ps hold band (+2.5 ps); make upf-check on the netlist fails (62 east bits through VDD buffers)", "+22.0", "0", "+2.54", "0", "0", "-", "defect_mends.rst"
    "54", "quad", "split stage after the detour (commit 7423f2a): a clock buffer beside seven registers over 60 ps at TT, and a buffer halving net728; run 53's ECO and detour databases reused", "GDS and sign-off run, SIGNOFF FAIL: electrical (wire723/A 306.7 ps at SS against 288, a neighbour routed round the new buffer); clocks, slack, DRC, LVS, routing, IR, gate level, bench and mutants pass (28 groups); flat timing +17 ps setup, +1.1 ps hold (under its 5 ps band); scan shift, reset and power cycle pass; IR maps stop (u_cluster_east0 30.457 mW in the timer against 30 mW); figures fail only the hold band; make upf-check on the netlist fails (62 east bits through VDD buffers)", "+17.4", "0", "+1.07", "0", "0", "-", "defect_mends.rst"
    "55", "quad", "VDD_SW rows in the channel east of the east tiles with four repeaters on each east scan hop, east links and E3 scan outputs dont_touch, image_done mend (commit 2b96358); built from synthesis at 101e784", "GDS and sign-off run, SIGNOFF FAIL: drc (220 M6.AUX.3 markers on the copied channel stacks) and gatesim (a bench fault of the new sweep); electrical, slack, clocks, LVS, routing, IR, bench and mutants pass (27 groups); flat timing +27 ps setup, +3.1 ps hold (under its 5 ps band); scan shift, reset, power cycle and IR maps pass; make upf-check on the netlist fails (13 bits of E3 west_out behind hold buffers)", "+24.5", "0", "+1.11", "0", "0", "-", "defect_mends.rst"
-   "56", "quad", "run 55's build carried on at c0c6f12: seven-row channel stacks with their M6 fill (af21402), east outputs to their clamps kept from repair (0593171), trim steps for the east links (two more LVT pads on E0's leaf) and the worst hold path's launch register (three registers to RVT); run 48's tile", "GDS and sign-off run, SIGNOFF PASS (29 groups), setup +13.0 ps SS, hold +7.2 ps FF, slew 270 ps, port skew 39.5 ps SS; make upf-check, scan shift, reset, power cycle, IR maps and figures pass; flat timing misses its 5 ps hold band inside the tiles (+3.1 ps in E0); boundary comparison fails 116 checks, all with the view pessimistic", "+13.0", "0", "+7.2", "0", "0", "-", "defect_mends.rst"
+   "56", "quad", "run 55's build carried on at c0c6f12: seven-row channel stacks with their M6 fill (af21402), east outputs to their clamps kept from repair (0593171), trim steps for the east links (two more LVT pads on E0's leaf) and the worst hold path's launch register (three registers to RVT); run 48's tile", "GDS and sign-off run, SIGNOFF PASS (29 groups), setup +13.0 ps SS, hold +7.2 ps FF, slew 270 ps, port skew 39.5 ps SS; make upf-check, scan shift, reset, power cycle, IR maps, figures and make handoff pass; flat timing misses its 5 ps hold band inside the tiles (+3.1 ps in E0); boundary comparison fails 116 checks, all with the view pessimistic", "+13.0", "0", "+7.2", "0", "0", "-", "defect_mends.rst"

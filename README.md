@@ -39,7 +39,8 @@ tile) gives SIGNOFF PASS in all three modes, 29 groups
 at FF in every mode, slew 270 ps at worst. Its routed netlist passes
 `make upf-check`, and the project's scan shift, four-state reset, power
 cycle and IR map scripts pass on it (VDD 2.06%, VDD_SW 2.08%, VSS 1.68%
-at 1.25 times peak with the tile's own drop, against 3%). Flat timing of the routed pair (setup
+at 1.25 times peak with the tile's own drop, against 3%). `make handoff`
+passes on it (44 files), with its timing and view checks. Flat timing of the routed pair (setup
 +13 ps at SS, no negative slack) misses the project's own 5 ps hold band
 (doc/specification.rst, section 9.6) inside the tiles, +3.1 ps at FF on
 a scan hop in E0, and `make boundary-compare` fails 116 checks, every one
