@@ -501,5 +501,12 @@ input, a port path that the quadrant's own repair sees with its real
 driver. ``make tile`` and ``make tile-views`` ran with the script in a
 separate build folder: the tile's LEF is unchanged and all three Liberty
 views change, so the quadrant must be built again from synthesis on
-them. That build, and sign-off of the new tile, did not run in this
-session.
+them. ``signoff run signoff/mnr_tile.toml`` on that tile, run from the
+separate checkout (so its lock group was not applicable), gives SIGNOFF
+PASS, 27 groups, with setup +7.3 ps at SS and hold +5.3 ps at FF
+(``scan_in[0]`` into ``west_reg[0]``; register to register +10.0 ps)::
+
+  SIGNOFF PASS mnr_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+The quadrant's build on the new views started at the end of this
+session and did not finish.

@@ -200,8 +200,10 @@ Open: signoff/pending holds three rows of the project's own
   ps inside E1 to E3 and +5 ps inside the west tiles, under the 5 ps band;
   through the tiles' boundaries it reads +14 ps. The tile alone signs off
   at +3.63 ps. Commit ed30d44 swaps 105 of the tile's launch registers to
-  RVT after routing (register-to-register hold +10.01 ps on run 48's tile,
-  setup unchanged); the quadrant has not been built on the new views.
+  RVT after routing; that tile gives SIGNOFF PASS with hold +5.3 ps at FF
+  (a scan input port path; +10.0 ps between registers) and setup +7.3 ps,
+  run outside the main checkout, where the lock group does not apply. The
+  quadrant has not been built on its new views.
 - `boundary_compare`: on run 56, 116 checks are beyond 5 ps, every one
   with the view more pessimistic than flat timing: the link pin groups by
   193 to 210 ps, since the tile's view covers the bypass path that the
