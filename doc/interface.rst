@@ -225,12 +225,32 @@ both resets. In scan shift, ``scan_en`` forces the gate open.
 asynchronously, and each is synchronized in its own domain by two registers.
 
 The core reset is applied in two steps, so that no AXI transfer is accepted
-into core logic that is in reset. The AXI slave holds ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` low from at most 3 ``clk_core`` cycles
-after the synchronized core reset request. The core logic (image RAM port,
-distributor, sequencer, links, power controller and the tiles) is reset 5
-cycles after the request and leaves reset 5 cycles after the request ends.
-The ready outputs return only after the core logic has left reset.
+into core logic that is in reset. The AXI slave first holds
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low. The core
+logic (image RAM port, distributor, sequencer, links, power controller and
+west tiles) then enters reset, and it leaves reset before the ready outputs
+return. The east tiles take their reset from the power controller (section
+3.7). The table below gives the cycle of each step for ``rst_core_n``
+falling in cycle n and rising in cycle m, between two rising edges of
+``clk_core`` and clear of the synchronizer's setup and hold window. A change
+inside that window can be taken one cycle later. The ready outputs change on
+a rising edge of ``clk_axi``, so their cycle is the first one at or after the
+listed cycle that begins with such an edge. The release figures assume that
+no AXI transfer is waiting in the slave.
+
+==========================================  ==========  ==========
+Step                                        Assertion   Release
+==========================================  ==========  ==========
+Synchronized request changes                n+2         m+2
+Ready outputs low, or high again            n+4         m+9
+Core logic in reset, or running again       n+8         m+8
+==========================================  ==========  ==========
+
+The core logic holds its reset state from cycle n+8 to cycle m+7. In cycle
+n+8 ``power_off_ack`` is 1, the clamps are closed and the east clock is
+stopped. In cycle m+8 the power controller acts for the first time, so with
+``power_good`` high and ``power_off_request`` low it enters starting clock
+and ``power_off_ack`` falls in that cycle.
 
 A core reset alone has these effects:
 
@@ -243,10 +263,12 @@ A core reset alone has these effects:
   the word;
 * every other AXI transfer that the slave has accepted and not answered gets
   ``SLVERR`` and has no effect, a register access included. This covers an
-  image access still in the slave or waiting at the RAM port for a load, and
-  such a read returns 0. A write of which only the address or only the
-  data was accepted gets ``SLVERR`` once it completes. A response already
-  presented keeps ``OKAY``;
+  image access still in the slave or waiting at the RAM port for a load.
+  Such a read returns 0. A write of which only the address or only the
+  data was accepted gets ``SLVERR`` once it completes. The drop applies to
+  every response presented from the cycle in which the ready outputs go
+  low. A transfer answered before that cycle completes normally, and a
+  response already presented keeps ``OKAY``;
 * the AXI registers (section 3.4) keep their values.
 
 An AXI reset alone resets the slave and its registers, drops any accepted

@@ -1218,7 +1218,10 @@ Run                           Contents
                               east join
 +test=restore +parity=1       restore by levels, start during a reload, IMAGE_COMPLETE, image
                               accesses during a reload
-+test=reset                   each reset alone in mid traffic
++test=reset                   each reset alone in mid traffic, the core reset's cycles at the
+                              ports, register accesses across a core reset
++test=collisions              a LOAD in the join window, a core reset beside an image access,
+                              a reload beside an image access
 ============================  ====================================================================
 
 The workload run drives peak load. In each slot, all output lanes and delay
