@@ -9,6 +9,10 @@
   int axi_reset_rise;
   int ready_low_from;
   int ready_low_to;
+  int core_release_last;
+  bit core_reset_driven;
+  int ready_idle_cycle;
+  int slave_waiting_cycle;
   int axi_quiet_from;
   int axi_quiet_to;
   int power_quiet_to;
@@ -49,6 +53,10 @@
     axi_reset_rise  = FOREVER;
     ready_low_from  = 6;
     ready_low_to    = FOREVER;
+    core_release_last   = NONE;
+    core_reset_driven   = 1'b0;
+    ready_idle_cycle    = NONE;
+    slave_waiting_cycle = NONE;
     // The register of axi_phase starts unknown, so the slave can miss the
     // master's first clk_axi edge after power-up. The AXI outputs are then
     // low from the fourth master edge after rst_axi_n falls: cycle 8, or 7
@@ -100,26 +108,36 @@
     for (int tile = 0; tile < 8; tile++) edges_before[tile][0] = cluster_edges[tile][0];
   endtask
 
+  // off_grid() moves each edge of rst_core_n into the second half of the
+  // current cycle, clear of both clk_core edges, so cycle is n or m of the
+  // reset timing as it stands.
   task automatic assert_core_reset();
     off_grid();
-    rst_core_n      = 1'b0;
-    core_reset_fall = cycle;
-    core_reset_rise = FOREVER;
-    ready_low_from  = cycle + 5;
-    ready_low_to    = FOREVER;
-    power_quiet_to  = FOREVER;
-    east_checked    = 1'b0;
-    expect_core_reset(cycle + 2, cycle + 12);
-    expect_clamp(cycle + 2, cycle + 12);
+    rst_core_n        = 1'b0;
+    core_release_last = core_reset_rise;
+    core_reset_fall   = cycle;
+    core_reset_rise   = FOREVER;
+    core_reset_driven = 1'b1;
+    ready_low_from    = axi_edge_from(cycle + 4);
+    ready_low_to      = FOREVER;
+    power_quiet_to    = FOREVER;
+    east_checked      = 1'b0;
+    expect_core_reset(cycle + 8, cycle + 8);
+    expect_clamp(cycle + 8, cycle + 8);
   endtask
 
   task automatic release_core_reset();
     off_grid();
     rst_core_n      = 1'b1;
     core_reset_rise = cycle;
-    ready_low_to    = cycle + 5;
+    ready_low_to    = axi_edge_from(cycle + 9) - 1;
     power_quiet_to  = cycle + 16;
   endtask
+
+  // first cycle of the ready outputs high again after the last core reset
+  function automatic int ready_return();
+    return ready_low_to + 1;
+  endfunction
 
   task automatic assert_axi_reset();
     off_grid();
@@ -267,13 +285,58 @@
   // =========================================================================
 
   task automatic monitor_cycle();
-    logic ack;
-    ack = power_off_ack;
+    logic       ack;
+    logic [2:0] ready;
+    bit         power_steady;
+    ack   = power_off_ack;
+    ready = {s_axi_awready, s_axi_wready, s_axi_arready};
 
-    // AXI outputs while a reset holds
-    if (cycle >= ready_low_from && cycle <= ready_low_to) begin
-      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
-        fail($sformatf("AXI ready high during the core reset (rst_core_n fell in cycle %0d)", core_reset_fall));
+    // AXI ready outputs across a core reset
+    if (cycle >= ready_low_from && cycle <= ready_low_to && ready !== 3'b000)
+      fail($sformatf("AXI ready %b in cycle %0d, expected low from cycle %0d to %0d (rst_core_n low from cycle %0d to %0d)",
+                     ready, cycle, ready_low_from, ready_low_to, core_reset_fall, core_reset_rise));
+
+    // An idle slave keeps its ready outputs high up to the edge that drops them.
+    if (core_reset_driven && cycle == ready_low_from - 1 && ready_idle_cycle == cycle - 2 &&
+        rst_axi_n === 1'b1 && axi_reset_rise <= core_reset_fall - 8) begin
+      check_count++;
+      if (ready !== 3'b111)
+        fail($sformatf("AXI ready %b in cycle %0d with the slave idle, expected high until cycle %0d (rst_core_n fell in cycle %0d)",
+                       ready, cycle, ready_low_from, core_reset_fall));
+    end
+
+    // high again, with nothing waiting in the slave and the AXI reset over
+    if (cycle == ready_low_to + 1 && slave_waiting_cycle < core_reset_rise && rst_axi_n === 1'b1 &&
+        axi_reset_rise <= core_reset_rise) begin
+      check_count++;
+      if (ready !== 3'b111)
+        fail($sformatf("AXI ready %b in cycle %0d, expected high again from that cycle (rst_core_n rose in cycle %0d)",
+                       ready, cycle, core_reset_rise));
+    end
+
+    if (ready === 3'b111 && !write_busy && !read_busy) ready_idle_cycle = cycle;
+    if ((write_busy && (write_address_done || write_data_done)) || (read_busy && read_address_done))
+      slave_waiting_cycle = cycle;
+
+    // power_off_ack across a core reset
+    power_steady = good_since != NONE && good_since <= core_reset_fall - 16 && core_release_last + 8 < core_reset_fall;
+    if (core_reset_driven && cycle > core_reset_fall && cycle < core_reset_fall + 8 && power_steady) begin
+      check_count++;
+      if (ack !== ack_before)
+        fail($sformatf("power_off_ack changed to %b in cycle %0d, expected no change before cycle %0d (rst_core_n fell in cycle %0d)",
+                       ack, cycle, core_reset_fall + 8, core_reset_fall));
+    end
+    if (core_reset_driven && cycle >= core_reset_fall + 8 && cycle <= core_reset_rise + 7) begin
+      check_count++;
+      if (ack !== 1'b1)
+        fail($sformatf("power_off_ack %b in cycle %0d, expected 1 from cycle %0d to %0d (rst_core_n low from cycle %0d to %0d)",
+                       ack, cycle, core_reset_fall + 8, core_reset_rise + 7, core_reset_fall, core_reset_rise));
+    end
+    if (cycle == core_reset_rise + 8 && good_since != NONE && good_since <= core_reset_rise + 2) begin
+      check_count++;
+      if (ack_before !== 1'b1 || ack !== 1'b0)
+        fail($sformatf("power_off_ack %b in cycle %0d and %b in cycle %0d, expected to fall in cycle %0d (rst_core_n rose in cycle %0d)",
+                       ack_before, cycle - 1, ack, cycle, cycle, core_reset_rise));
     end
     if (cycle >= axi_quiet_from && cycle <= axi_quiet_to) begin
       if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready, s_axi_rvalid, s_axi_rresp,
@@ -325,8 +388,6 @@
         if (good_since == NONE || cycle - good_since < 3)
           fail("power_off_ack fell before power_good high and request low had passed the synchronizers");
       end
-    end else if (cycle >= core_reset_fall + 12 && cycle <= core_reset_rise + 6 && ack !== 1'b1) begin
-      fail("power_off_ack not 1 during the core reset");
     end
     if (ack_before === 1'b1 && ack === 1'b0) check_east_from(cycle + 8);
     ack_before = ack;

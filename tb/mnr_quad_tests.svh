@@ -931,9 +931,9 @@
     tick($urandom_range(6, 16));
     release_core_reset();
     write_end(response, dropped);
-    if (response !== OKAY || write_accept_cycle <= core_reset_rise + 5)
-      fail($sformatf("write held through the core reset: bresp %b, accepted in cycle %0d, reset ended in %0d",
-                     response, write_accept_cycle, core_reset_rise));
+    if (response !== OKAY || write_accept_cycle != ready_return() + 2)
+      fail($sformatf("write held through the core reset: bresp %b, accepted in cycle %0d, expected %0d (rst_core_n rose in cycle %0d)",
+                     response, write_accept_cycle, ready_return() + 2, core_reset_rise));
     read_expect(ADDRESS_MASK, 32'h6C);
     read_expect(ADDRESS_COMPLETE, 32'h1);
     wait_east_on();
@@ -944,9 +944,9 @@
       tick(3);
       read_begin(ADDRESS_MASK);
       read_end(data, response, dropped);
-      if (response !== OKAY || data !== 32'h6C || read_accept_cycle <= core_reset_rise + 5)
-        fail($sformatf("read after a core reset pulse: %08h resp %b, accepted in cycle %0d, reset ended in %0d",
-                       data, response, read_accept_cycle, core_reset_rise));
+      if (response !== OKAY || data !== 32'h6C || read_accept_cycle != ready_return() + 2)
+        fail($sformatf("read after a core reset pulse: %08h resp %b, accepted in cycle %0d, expected %0d (rst_core_n rose in cycle %0d)",
+                       data, response, read_accept_cycle, ready_return() + 2, core_reset_rise));
       wait_east_on();
     end
 
@@ -987,6 +987,196 @@
     start_run(1'b1, 1'b1, first);
     run_steps(2);
     stop_run();
+
+    note("register writes with one half taken before a core reset and the other after it");
+    straddle_write(ADDRESS_MASK, 32'hFF, 32'h5A, 1'b1);
+    straddle_write(ADDRESS_COMPLETE, 32'h1, 32'h0, 1'b0);
+
+    note("register accesses taken around the edge that drops the ready outputs");
+    for (int on_edge = 0; on_edge < 2; on_edge++) begin
+      for (int offset = -4; offset <= 0; offset += 2) begin
+        register_near_drop(1'b1, on_edge, offset);
+        register_near_drop(1'b0, on_edge, offset);
+      end
+    end
+
+    note("a write and a read presented in the first cycle of the ready outputs high again");
+    for (int round = 0; round < 4; round++) first_after_reset(round % 2, 4 + round / 2);
+
+    note("core reset with a register access waiting behind an image access held by a LOAD");
+    reset_behind_image(1'b0);
+    reset_behind_image(1'b1);
+  endtask
+
+  // =========================================================================
+  // Register accesses across a core reset
+  // =========================================================================
+
+  // A cycle at least ahead cycles away for rst_core_n to fall in, with
+  // cycle n+4 beginning with a clk_axi edge when on_edge is 1.
+  function automatic int core_reset_cycle(input int ahead, input bit on_edge);
+    int number;
+    number = cycle + ahead;
+    if ((axi_edge_from(number + 4) == number + 4) != on_edge) number++;
+    return number;
+  endfunction
+
+  task automatic straddle_write(input logic [15:0] address, input logic [31:0] old_value, input logic [31:0] value,
+                                input bit address_first);
+    logic [1:0] response;
+    bit         dropped;
+    string      what;
+
+    if (address_first) begin
+      what = $sformatf("write to %04h, address taken before a core reset and data after it", address);
+      write_begin(address, value, 4'hF, 0, 40);
+    end else begin
+      what = $sformatf("write to %04h, data taken before a core reset and address after it", address);
+      write_begin(address, value, 4'hF, 40, 0);
+    end
+    while (!write_address_done && !write_data_done) tick();
+    tick(2);
+    pulse_core_reset($urandom_range(3, 8));
+
+    write_end(response, dropped);
+    check_count++;
+    if (write_accept_cycle <= ready_return()) fail({"bench: ", what, ", completed before the ready outputs returned"});
+    if (dropped || response !== SLVERR) fail($sformatf("%s: bresp %b, expected SLVERR", what, response));
+    read_expect(address, old_value);
+  endtask
+
+  // A register access answered from the edge that drops the ready outputs
+  // on gets SLVERR with no effect, and one answered earlier completes.
+  task automatic register_near_drop(input bit write, input bit on_edge, input int offset);
+    int          reset_cycle;
+    int          drop;
+    int          handshake;
+    int          answered;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+    string       what;
+
+    axi_read(ADDRESS_MASK, old_value);
+    value       = {24'h0, ~old_value[7:0]};
+    reset_cycle = core_reset_cycle(12, on_edge);
+    drop        = axi_edge_from(reset_cycle + 4);
+    handshake   = drop + offset;
+    what        = $sformatf("LOAD_MASK %s taken in cycle %0d, rst_core_n falling in cycle %0d, ready outputs low from cycle %0d",
+                            access_name(write), handshake, reset_cycle, drop);
+
+    fork
+      if (write) begin_write_at(ADDRESS_MASK, value, handshake);
+      else begin_read_at(ADDRESS_MASK, handshake);
+      begin
+        wait_until(reset_cycle);
+        pulse_core_reset($urandom_range(3, 8));
+      end
+    join
+
+    // bready and rready stay high, so a response was presented two cycles before it was taken
+    check_count++;
+    if (write) begin
+      write_end(response, dropped);
+      check_aim(what, write_accept_cycle, handshake);
+      answered = write_response_cycle - 2;
+      axi_read(ADDRESS_MASK, data);
+      if (dropped) fail({what, ": no response"});
+      else if (answered >= drop && response !== SLVERR)
+        fail($sformatf("%s: bresp %b in cycle %0d, expected SLVERR", what, response, answered));
+      else if (answered < drop && response !== OKAY)
+        fail($sformatf("%s: bresp %b in cycle %0d, expected OKAY", what, response, answered));
+      else if (response === OKAY && data !== value)
+        fail($sformatf("%s: OKAY, but LOAD_MASK reads %08h, expected %08h", what, data, value));
+      else if (response === SLVERR && data !== old_value)
+        fail($sformatf("%s: SLVERR, but LOAD_MASK reads %08h, expected %08h", what, data, old_value));
+      else if (response !== OKAY && response !== SLVERR) fail($sformatf("%s: bresp %b", what, response));
+    end else begin
+      read_end(data, response, dropped);
+      check_aim(what, read_accept_cycle, handshake);
+      answered = read_response_cycle - 2;
+      if (dropped) fail({what, ": no response"});
+      else if (answered >= drop && response !== SLVERR)
+        fail($sformatf("%s: rresp %b in cycle %0d, expected SLVERR", what, response, answered));
+      else if (answered < drop && response !== OKAY)
+        fail($sformatf("%s: rresp %b in cycle %0d, expected OKAY", what, response, answered));
+      else judge_read(what, old_value, data, response, dropped);
+    end
+  endtask
+
+  // rst_core_n falls with the slave idle, and a write and a read of
+  // LOAD_MASK are presented together as the ready outputs return.
+  task automatic first_after_reset(input bit on_edge, input int width);
+    int          handshake;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+
+    wait_until(core_reset_cycle(8, on_edge));
+    pulse_core_reset(width);
+    handshake = ready_return() + 2;
+    value     = {24'h0, 8'($urandom)};
+    begin_write_at(ADDRESS_MASK, value, handshake);
+    begin_read_at(ADDRESS_MASK, handshake);
+
+    write_end(response, dropped);
+    check_count++;
+    if (dropped || response !== OKAY || write_accept_cycle != handshake)
+      fail($sformatf("first write after a core reset: bresp %b, accepted in cycle %0d, expected OKAY and cycle %0d",
+                     response, write_accept_cycle, handshake));
+    read_end(data, response, dropped);
+    check_count++;
+    if (dropped || response !== OKAY || data !== value || read_accept_cycle != handshake)
+      fail($sformatf("first read after a core reset, beside the write: %08h, rresp %b, accepted in cycle %0d, expected %08h, OKAY and cycle %0d",
+                     data, response, read_accept_cycle, value, handshake));
+  endtask
+
+  // The LOAD holds the RAM port, so the image access waits and the register
+  // access waits behind it in the slave.
+  task automatic reset_behind_image(input bit image_write);
+    int          index;
+    logic [31:0] old_value;
+    logic [31:0] data;
+    logic [1:0]  response;
+    bit          dropped;
+
+    wait_east_on();
+    axi_write(ADDRESS_MASK, 32'h0F);
+    command(COMMAND_LOAD);
+    tick(20);
+    index     = image_index(3, 9, 2);
+    old_value = image_shadow[index];
+    if (image_write) begin
+      write_begin(word_address(index), ~old_value, 4'hF);
+      while (write_accept_cycle == NONE) tick();
+      read_begin(ADDRESS_MASK);
+      while (read_accept_cycle == NONE) tick();
+    end else begin
+      read_begin(word_address(index));
+      while (read_accept_cycle == NONE) tick();
+      write_begin(ADDRESS_MASK, 32'hC3, 4'hF);
+      while (write_accept_cycle == NONE) tick();
+    end
+    tick(4);
+    if (!write_busy || !read_busy) fail("bench: an access was answered before the core reset");
+    pulse_core_reset($urandom_range(3, 8));
+
+    write_end(response, dropped);
+    check_count++;
+    if (dropped || response !== SLVERR)
+      fail($sformatf("%s cut by the core reset: bresp %b, expected SLVERR",
+                     image_write ? "image write held by a LOAD" : "LOAD_MASK write behind an image read", response));
+    read_end(data, response, dropped);
+    check_count++;
+    if (dropped || response !== SLVERR || data !== 32'h0)
+      fail($sformatf("%s cut by the core reset: %08h, rresp %b, expected 0 and SLVERR",
+                     image_write ? "LOAD_MASK read behind an image write" : "image read held by a LOAD", data, response));
+    if (image_write) read_expect(word_address(index), old_value);
+    else read_expect(ADDRESS_MASK, 32'h0F);
+    for (int tile = 0; tile < 4; tile++) table_known[tile] = 1'b0;
   endtask
 
   // =========================================================================

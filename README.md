@@ -148,8 +148,17 @@ Closed:
   the quadrant.
 - Tile bench: nine runs pass on the RTL, with 100% line and branch coverage
   and 30 of 30 (20 of 20 control) mutants caught.
-- Quadrant bench: every run passes on the RTL and on both netlists, with
-  coverage and mutants passing their bars.
+- Quadrant bench: every run passes on the RTL, with coverage (100% lines,
+  98.8% branches) and mutants (30 of 30, 20 of 20 control) passing their
+  bars. The board's monitor holds every core reset of every run to the
+  cycles of doc/interface.rst, section 3.3 (the ready outputs and
+  power_off_ack, and the clamps and west tile outputs in cycle n+8), and
+  ``test=reset`` sends register writes with the address or the data
+  before a core reset and the other half after it, register accesses
+  answered on either side of the cycle in which the ready outputs drop,
+  and register accesses waiting behind an image access held by a LOAD. These checks fail on an RTL whose core
+  logic leaves reset one cycle early and on one that never drops a
+  register write.
 - Constraints of every mode at both levels; early sign-off of both levels.
 - The tile, signed off in all three modes (runs 34, 42, 43, 44, 47 and 48,
   with equal figures), with Liberty views characterized from its routed
@@ -223,6 +232,15 @@ between machines in runs/repeatability.rst is not explained. The RAM and
 cluster views are typical-only, so every figure through them is an
 estimate. Release 1.3 also carries the three collision faults and the UPF
 fault that this commit mends (runs/defect_mends.rst).
+
+The bench's checks of the core reset's cycles and of register accesses
+across a core reset have run on the RTL only: gatesim of the sign-off
+command has not run them on the netlists, since neither level was rebuilt
+after they were added. The specification gives no cycle for the AXI
+domain leaving reset after ``rst_axi_n`` rises, so the check that the
+ready outputs return in exactly the stated cycle after a core reset is
+skipped when ``rst_axi_n`` rises after ``rst_core_n``, as in half of the
+power-ups.
 
 Weaknesses of run 56, with their figures: sign-off's hold at FF, +7.2 ps,
 stands 2.2 ps over the band, and its port skew at SS, 39.5 ps, 7.7 ps
