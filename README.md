@@ -272,7 +272,9 @@ two cores (23 min), and at 8953d80, with the split stage, on three cores
 (20 min). At 4c97b94, with the east channel's flow and the layout UPF,
 it passed 13 of 13 in a fresh clone with an empty environment on three
 cores, and again at ed7ef18, the record of run 56 with the tile's hold
-ECO (21 min).
+ECO (21 min). At ad69002, with the bench's core reset checks, it passed
+13 of 13 in a fresh clone with an empty environment on four cores
+(12 min).
 
 ## Using it
 
